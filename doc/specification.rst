@@ -1,0 +1,238 @@
+Eldorado-BAC specification
+==========================
+
+Eldorado-BAC removes the aliasing that 2x2 same-color binning leaves in a
+2048-wide Bayer image. Every output pixel is resampled from its same-color
+neighbours with phase-compensating coefficients, and wherever a detector sees
+high-frequency energy or green imbalance the resampled value is blended with
+the median of the five nearest same-color samples. The block is one flat hard
+macro in sky130hd, built with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` line
+buffers, and runs at 79 MHz (82 MHz after the timing ECO).
+
+The register port, the status flags and the update handshake are given in
+:doc:`interface`. This document covers the image processing, the frame rules,
+the pipeline and the physical plan.
+
+Image format
+------------
+
+You send one word of two 12-bit pixels a cycle. Lane 0 (bits 11:0) is the even
+column and lane 1 (bits 23:12) the odd column, so a row of 2048 pixels is 1,024
+words. The output word has the same layout.
+
+The color site of a pixel at row ``y`` and column ``x`` is
+``site = {y[0] ^ phase[1], x[0] ^ phase[0]}``, where ``phase`` is the Bayer
+phase register, which gives the site of pixel (0, 0).
+
+===== =======================
+site  color
+===== =======================
+0     red
+1     green on a red row
+2     green on a blue row
+3     blue
+===== =======================
+
+Sites 1 and 2 are the green sites. Positions below are offsets
+``(dy, dx)`` from the pixel being computed.
+
+Window and edge replication
+---------------------------
+
+Output word ``k`` of row ``r`` is computed from a window of five rows
+(``r-2`` to ``r+2``) and six columns (``2k-2`` to ``2k+3``). A missing row or
+column takes the nearest sample of the same color:
+
+* columns -2 and -1 take columns 0 and 1, and columns 2048 and 2049 take 2046
+  and 2047;
+* rows -2 and -1 take rows 0 and 1, and rows ``H`` and ``H+1`` take rows
+  ``H-2`` and ``H-1``, where ``H`` is the frame height.
+
+Because a word holds one column pair, column replication means that the word
+before word 0 equals word 0 and the word after word 1023 equals word 1023.
+
+Resampler
+---------
+
+Each lane computes
+
+    ``r = clip((sum(c[t] * p[t]) + 128) >>> 8, 0, 4095)``
+
+where ``p[t]`` are the taps below, ``c[t]`` the signed 10-bit coefficients
+(units of 1/256) of the pixel's site in the active binning mode, and ``>>>``
+an arithmetic shift. The sum is exact.
+
+=== ================ ================
+tap red and blue     green
+=== ================ ================
+0   (-2, -2)         (-1, -1)
+1   (-2, 0)          (-2, 0)
+2   (-2, 2)          (-1, 1)
+3   (0, -2)          (0, -2)
+4   (0, 0)           (0, 0)
+5   (0, 2)           (0, 2)
+6   (2, -2)          (1, -1)
+7   (2, 0)           (2, 0)
+8   (2, 2)           (1, 1)
+=== ================ ================
+
+The package parameter ``TAPS`` sets how many taps are built. They are used in
+the order 4, 1, 3, 5, 7, 0, 2, 6, 8, so five taps give the plus shape (1, 3,
+4, 5, 7). Coefficients of taps that are not built are stored and ignored.
+The build uses ``TAPS = 9``.
+
+Alias detector
+--------------
+
+Each lane computes, with ``c`` the centre sample:
+
+* high-frequency energy
+  ``hf = |2c - p(0,-2) - p(0,2)| + |2c - p(-2,0) - p(2,0)|`` (0 to 16380);
+* green imbalance, for red and blue sites
+  ``gi = |p(0,-1) + p(0,1) - p(-1,0) - p(1,0)|``, and for green sites
+  ``gi = |4c - p(-1,-1) - p(-1,1) - p(1,-1) - p(1,1)| >> 1`` (0 to 8190).
+
+The weight is
+
+    ``w = max(min(16, max(0, hf - HF_THRESHOLD) >> HF_SHIFT),
+    min(16, max(0, gi - GI_THRESHOLD) >> GI_SHIFT))``
+
+so it lies between 0 and 16. With the default thresholds (16383 and 8191) the
+weight is always 0.
+
+Fallback median
+---------------
+
+Each lane takes the median of five same-color samples: for red and blue the
+centre and ``(-2,0)``, ``(2,0)``, ``(0,-2)``, ``(0,2)``; for green the centre
+and the four diagonal neighbours ``(±1,±1)``. The median is built as a
+pipelined compare-exchange network in the manner of *Sorting Network in VHDL
+(Core Package)*, sections "Stages of the sorting network" and "Architecture",
+with a register stage after each rank of comparators.
+
+Blend
+-----
+
+Each lane outputs
+
+    ``out = clip((w * m + (16 - w) * r + 8) >> 4, 0, 4095)``
+
+with ``m`` the median and ``r`` the resampled value.
+
+Frame rules
+-----------
+
+The input is valid-qualified and has no back-pressure. A word is taken only
+when ``in_valid`` is high. ``in_sol`` and ``in_sof`` count only with
+``in_valid``, and ``in_sof`` only together with ``in_sol``.
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+A row starts with a word that carries ``in_sol``. From that cycle the block
+times the row itself: the row lasts exactly 1,024 cycles, and word ``j`` is
+the input of cycle ``j`` of the row. Sent as intended, a row is 1,024
+consecutive valid words. Horizontal blanking may be zero cycles. A row with
+``in_sof`` is row 0 of a new frame, and the frame has ``H`` rows, where ``H``
+is the frame height in force (see :doc:`interface`).
+
+The block produces one output row, a *pass*, for every input row from row 2
+on: the pass for output row ``r`` starts with input row ``r+2``. The last two
+output rows come from two *virtual* passes that start ``T`` and ``2T`` cycles
+after the start of row ``H-1``, where ``T`` is the interval between the starts
+of rows ``H-2`` and ``H-1`` (at most 65,535 cycles). Output word ``k`` of
+output row ``r`` therefore leaves ``2T + L`` cycles after input word ``k`` of
+row ``r`` arrived, where ``L``, the pipeline latency, is the same for every
+word, real and virtual rows alike. ``L`` is at most 17 cycles.
+
+The virtual passes run whether or not the next frame has started. Rows 0 and
+1 of the next frame are written to the line buffer while the virtual passes
+read the previous frame, each row into the buffer that the pass before it has
+finished with. You can therefore send the next frame with no vertical blanking
+at all, as long as its rows keep the row period ``T``.
+
+Every output row has exactly 1,024 consecutive valid words. ``out_sol`` marks
+word 0 of each output row and ``out_sof`` word 0 of output row 0. ``out_data``
+is zero whenever ``out_valid`` is low.
+
+Malformed input
+~~~~~~~~~~~~~~~
+
+Whatever the input does, the output keeps its format. Each case below sets a
+sticky status bit (see :doc:`interface`).
+
+================================= ============================================ ==================
+case                              outcome                                      status bit
+================================= ============================================ ==================
+``in_valid`` low inside a row     the row repeats its last received word in    ``VALID_GAP``
+                                  that cycle (word 0 cannot be missing)
+``in_sol`` inside a row (the      the new row and its words are ignored; the   ``LINE_OVERLAP``
+previous row was short)           rest of the current row repeats its last
+                                  word received before the ``in_sol``
+valid word outside a row without  discarded                                    ``STRAY_WORD``
+``in_sol`` (long row or missing
+start-of-line)
+``in_sol`` without ``in_sof``     the row is ignored; its words are then       ``STRAY_WORD``
+after the frame's ``H`` rows      stray words
+``in_sof`` before the frame's     the frame ends there; output rows whose      ``EARLY_FRAME``
+``H`` rows have arrived           pass has not started are not sent, and no
+                                  virtual pass is made
+row 0 of the next frame starts    both virtual passes are cancelled            ``SHORT_BLANKING``
+before the first virtual pass is
+due
+row 1 of the next frame starts    the second virtual pass is cancelled         ``SHORT_BLANKING``
+before the second virtual pass is
+due
+frame height under 2              taken as 2                                   ``HEIGHT_CLAMPED``
+================================= ============================================ ==================
+
+A pass that has started always completes. Before the first ``in_sof`` after a
+pixel-domain reset the input is ignored and no flag is set.
+
+Settings and frame start
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The active set (coefficients of the binning mode selected in staging,
+thresholds, shifts, binning mode, Bayer phase and frame height) is replaced
+from staging only through the update handshake of :doc:`interface`. The copy is
+made 16 cycles after row 1 of a frame starts, if the synchronized update
+request is high in that cycle. By then every pass of the previous frame has
+started or been cancelled, and has taken its settings, while no pass of the new
+frame has started. The new settings therefore apply to the whole new frame and
+to nothing before it. A frame that ends after its row 0 makes no copy, and the
+update waits for the next frame.
+
+Each unit takes the settings that it uses (the coefficients of each lane's
+site, the thresholds and shifts, the sites themselves) from the active set when
+the first window of a pass reaches it, which is within 16 cycles of the pass
+start, and holds them for the rest of the pass. A pass of the previous frame
+that is still in the pipeline after the copy keeps its own settings.
+
+Pipeline
+--------
+
+The latency is counted from the cycle in which input word ``k`` of row
+``r+2`` arrives at the pins to the cycle in which output word ``k`` of row
+``r`` leaves. The window for word ``k`` needs input word ``k+1``, so word
+1023's window is completed one cycle after word 1023, whether or not a word
+arrives then.
+
+======= =====================================================================
+stage   work
+======= =====================================================================
+S1      input register
+S2      SRAM read address for the active half; write of the live word lags
+        the read of the same address
+S3      SRAM read, data captured at the macro's read port on the next rising
+        edge
+S4      half-row select and column shift
+S5      edge replication into the registered 5x6 window, sites of each lane
+S6-S10  resampler (partial products, carry-save reduction, final add, round
+        and clip), median network and detector in parallel
+S11-S12 blend: weight times difference, round and clip
+S13     output register
+======= =====================================================================
+
+The stage list above is the plan for ``L`` of 13 to 17 cycles. The RTL's
+exact figure is measured by the testbench (``FIGURE pipeline_latency_cycles``)
+and must be the same in every run.

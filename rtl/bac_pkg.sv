@@ -1,0 +1,44 @@
+// Eldorado-BAC shared constants
+
+package bac_pkg;
+
+  // resampler taps per lane (5 to 9)
+  localparam int TAPS = 9;
+
+  // pixel stream
+  localparam int PIXEL_BITS = 12;
+  localparam int WORD_BITS = 2 * PIXEL_BITS;
+  localparam int ROW_WORDS = 1024;
+  localparam int HALF_WORDS = 512;
+
+  // coefficient and detector widths
+  localparam int COEF_BITS = 10;
+  localparam int HF_BITS = 14;
+  localparam int GI_BITS = 13;
+  localparam int WEIGHT_BITS = 5;
+  localparam int HEIGHT_BITS = 11;
+  localparam int FRAME_COUNT_BITS = 8;
+  localparam int STATUS_BITS = 8;
+
+  // register map
+  localparam logic [7:0] ADDR_COEF_LAST = 8'h47;
+  localparam logic [7:0] ADDR_CONTROL = 8'h80;
+  localparam logic [7:0] ADDR_HEIGHT = 8'h81;
+  localparam logic [7:0] ADDR_HF_THRESHOLD = 8'h82;
+  localparam logic [7:0] ADDR_GI_THRESHOLD = 8'h83;
+  localparam logic [7:0] ADDR_DETECTOR_SHIFT = 8'h84;
+  localparam logic [7:0] ADDR_UPDATE = 8'h88;
+  localparam logic [7:0] ADDR_STATUS = 8'h89;
+  localparam logic [7:0] ADDR_FRAME_COUNT = 8'h8A;
+
+  // status bits
+  localparam int STATUS_RESET_DEFAULTS = 0;
+  localparam int STATUS_HEIGHT_CLAMPED = 1;
+  localparam int STATUS_VALID_GAP = 2;
+  localparam int STATUS_STRAY_WORD = 3;
+  localparam int STATUS_LINE_OVERLAP = 4;
+  localparam int STATUS_EARLY_FRAME = 5;
+  localparam int STATUS_SHORT_BLANKING = 6;
+  localparam int STATUS_STAGING_LOCKED = 7;
+
+endpackage
