@@ -236,3 +236,76 @@ S13     output register
 The stage list above is the plan for ``L`` of 13 to 17 cycles. The RTL's
 exact figure is measured by the testbench (``FIGURE pipeline_latency_cycles``)
 and must be the same in every run.
+
+Memories
+--------
+
+Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros hold four rows, each split
+into a left half (words 0 to 511) and a right half (words 512 to 1023). Port 0
+only writes and port 1 only reads. A word holds the two pixels of one column
+pair in bits 23:0, and bits 31:24 are written as zero.
+
+For each input row the four macros of the active half are read at the current
+column, and the macro holding the oldest row is written with the live word one
+or more cycles after that address was read, because a read and a write of one
+address in the same cycle return undefined data. Port 0 and port 1 are
+therefore selected and clock-gated separately: port 1 by the half of the read
+column and port 0 by the half of the delayed write column. At each change of
+half, and across a row boundary with little blanking, both halves run for the
+write lag.
+
+The macros' read data leaves after the falling edge (about 0.4 to 0.5 ns in
+their typical-only Liberty) and is registered by the next rising edge, right at
+the read port, because ``dout1`` may drive only 27.6 fF. All slacks on these
+paths rest on a typical-only model and are estimates, timed with a 10% derate.
+
+Clocks and modes
+----------------
+
+=========== ============================================ ======================
+clock       func                                         shift
+=========== ============================================ ======================
+``pix_clk`` 12.658 ns (79 MHz); 12.195 ns (82 MHz) in    40 ns
+            the ECO database
+``cfg_clk`` 50 ns, asynchronous to ``pix_clk``           40 ns, the same
+                                                         waveform as
+                                                         ``pix_clk``
+=========== ============================================ ======================
+
+Setup uncertainty is 0.37 ns and hold uncertainty 0.05 ns in both modes. In
+``func`` mode ``scan_en`` and ``scan_mode`` are 0. In ``shift`` mode both are 1,
+the tester drives both clocks with one 25 MHz waveform, ``scan_mode`` holds the
+SRAM selects inactive and bypasses the reset synchronizers, and ``scan_en``
+opens every clock gate.
+
+Every flip-flop is a scan flip-flop, in eight chains balanced to within one
+flop, stitched by location after global placement and ordered by clock domain,
+with a lockup latch where a chain passes from one domain to the other. No chain
+ends on the first stage of a synchronizer.
+
+Datapath registers of each pipeline stage are clocked through a
+``sky130_fd_sc_hd__sdlclkp`` gate enabled by that stage's valid, so every
+datapath gate is closed during horizontal and vertical blanking. Words of the
+virtual passes count as valid words. Valid and control registers are never
+gated.
+
+Timing budgets
+--------------
+
+The budgets below are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV.
+
+============================== ===========================================
+path                           budget
+============================== ===========================================
+register to register           12.658 - 0.37 = 12.29 ns, less the derate
+input pin to register          12.658 - 5.5 - 0.37 = 6.79 ns
+register to output pin         12.658 - 6.1 - 0.37 = 6.19 ns
+SRAM read to capture register  6.33 - 0.37 - 0.53 x 1.10 = 5.4 ns (estimate)
+register port                  50 - 20 - 0.37 = 29.6 ns
+============================== ===========================================
+
+A full adder or a mux4 takes about 1.2 ns at the slow corner, so a stage holds
+about eight such levels once the scan mux and the clock gate are counted. At
+82 MHz every path loses 0.463 ns, so the base database is closed with about
+0.3 ns of setup margin to keep the ECO within its budget of 4% of the
+standard cells.

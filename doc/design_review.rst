@@ -1,0 +1,66 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reading it against the
+requirements, and again after the architecture changed. Each row below is a
+fault that was shown with a failing case, the fix that the plan took, and the
+test or run that covers it. Test names are runs of ``tb/eldorado_bac_tb.sv``
+(``+test=NAME``).
+
+First review
+------------
+
+===== ============================================ ======== ============================================ ====================
+id    failing case                                 severity fix                                          covered by
+===== ============================================ ======== ============================================ ====================
+DR-1  With a write lag of one cycle, words 511 and high     Port 0 and port 1 of each macro are          TBD
+      1023 were written after their half had been           selected and clock-gated separately: port 1
+      deselected, so output columns 1020 to 1025            by the read column's half, port 0 by the
+      and 2044 to 2047 were wrong in every row.             delayed write column's half. An assertion in
+                                                            ``bac_sram`` checks every write.
+DR-2  Row -1 was filled from row 0, which has the  high     Missing rows and columns take the nearest    TBD
+      other row's colors, so green took red taps            same-color sample: rows -2 and -1 from rows
+      and the median mixed colors.                          0 and 1, rows H and H+1 from H-2 and H-1.
+DR-3  After a pixel-domain reset the active set    high     A pixel-domain reset loads the pass-through  TBD
+      was reloaded from staging at the next frame           set and sets ``RESET_DEFAULTS``; staging is
+      start with no request, so an uncommitted or           read only under the update handshake.
+      half-written set could be applied.
+DR-4  A configuration reset cleared staging while  high     Staging has no asynchronous reset; its       TBD
+      the pixel domain could still copy it, so a            defaults load only after the request has
+      frame could get a mix of old and default              been low for two cycles and the synchronized
+      bits.                                                 acknowledge is low.
+DR-5  The SRAM address and mask pins' 40 ps slew   high     The flow reads a run-time copy of the        TBD
+      limit is met by no cell at the slow corner,           Liberty without that limit, the SDC sets a
+      and the read port's pins are not all on the           maximum transition on those pins, and they
+      channel face.                                         are listed under ``[[timing.macro_pin]]``.
+DR-6  ``out_data`` held the last word or X while   medium   The output data register has a reset, loads  TBD
+      ``out_valid`` was low.                                zero when no valid word arrives, and its
+                                                            gate also opens on ``out_valid``.
+DR-7  With zero horizontal blanking the next row's medium   Start-of-line travels with the data, and     TBD
+      start-of-line switched coefficients under the         each lane loads its coefficients when the
+      last words of the previous row.                       row's first window reaches the multipliers.
+DR-8  At minimum vertical blanking a copy tested   medium   Replaced in the second review: the copy is   TBD
+      only at start-of-frame never happened.                made 16 cycles after row 1 starts.
+DR-9  A frame height of 1 gives no row period for  medium   Heights under 2 are taken as 2 and flagged.  TBD
+      the virtual rows.
+===== ============================================ ======== ============================================ ====================
+
+Second review
+-------------
+
+===== ============================================ ======== ============================================ ====================
+id    failing case                                 severity fix                                          covered by
+===== ============================================ ======== ============================================ ====================
+R2-1  A write held through a configuration reset   high     The configuration reset ends when the        TBD
+      was acknowledged in the first cycle after             staging defaults are loaded; until then the
+      release and then overwritten by the late              port takes no request and gives no
+      default load, with no flag.                           ``reg_ack``.
+R2-2  With vertical blanking under two row         high     The virtual passes run concurrently with the TBD
+      periods, the next start-of-frame cut the              next frame's rows 0 and 1, which are written
+      virtual rows and one or two output rows were          behind the passes' reads; a virtual pass is
+      lost in every frame.                                  cancelled only if the next frame's row
+                                                            arrives before it is due.
+R2-3  Sticky status bits had no clear, and a       medium   Flags are held in the pixel domain and       TBD
+      pixel-domain pulse could fall between                 cleared by a write-one-to-clear handshake; a
+      ``cfg_clk`` edges.                                    new event wins over a clear.
+===== ============================================ ======== ============================================ ====================
