@@ -64,3 +64,57 @@ R2-3  Sticky status bits had no clear, and a       medium   Flags are held in th
       pixel-domain pulse could fall between                 cleared by a write-one-to-clear handshake; a
       ``cfg_clk`` edges.                                    new event wins over a clear.
 ===== ============================================ ======== ============================================ ====================
+
+Review of the changed plan
+--------------------------
+
+The plan changed to settle the second review's cases (concurrent virtual
+passes, the copy after row 1, the clear handshake, the end of a configuration
+reset, and self-timed rows). The changed plan was reviewed by reading it
+against the requirements.
+
+===== ============================================ ======== ============================================ ====================
+id    failing case                                 severity fix                                          covered by
+===== ============================================ ======== ============================================ ====================
+C-1   With a row period of 3,000 cycles, a frame   high     Cancellation counts rows accepted after row  TBD
+      that ends after its row 0 left the previous           ``H-1`` of any frame, not rows of the next
+      frame's second virtual pass standing; it then         frame.
+      read overwritten rows and overlapped the
+      following frame's first pass.
+C-2   A row interval over 65,535 cycles wrapped    medium   The interval counter saturates, and the      TBD
+      the row-period counter and started a virtual          specification states the outcome.
+      pass inside a real one.
+C-3   ``in_sof`` inside a row matched both         medium   ``LINE_OVERLAP`` takes precedence; the       TBD
+      ``LINE_OVERLAP`` and ``EARLY_FRAME``.                 frame start is lost.
+C-4   An ignored row's own timing, and whether its medium   An ignored row is not timed; its words after TBD
+      later words were stray, was undefined.                the current row ends are stray words.
+C-5   One settings register per unit could not     medium   Each stage takes a setting when a pass's     TBD
+      serve the last words of a pass and the first          first word reaches it, or the setting
+      words of the next at zero blanking.                   travels with the words.
+C-6   Status bits 1 to 6 had no reset and read as  medium   A pixel-domain reset clears them and sets    TBD
+      unknown after power-on.                               ``RESET_DEFAULTS``.
+C-7   "A clear already up when the reset ended"    medium   Only a clear request seen low after the      TBD
+      cannot be told apart through a synchronizer           reset ended and then high can clear
+      from one raised just after.                           ``RESET_DEFAULTS``.
+C-8   The cycle at which a pixel reset ends was    medium   The specification gives the edge from which  TBD
+      not defined, so a start-of-frame right after          input is taken.
+      release could be kept or lost.
+C-9   A Gray count cleared by reset changes        low      A read within three ``cfg_clk`` cycles of a  none needed
+      several bits at once.                                 pixel reset may return any value.
+C-10  Reserved addresses lay inside the staging    low      Staging registers are listed by name.        none needed
+      address range.
+C-11  A write of 0 to ``UPDATE`` was undefined.    low      It has no effect.                            TBD
+C-12  The text said new rows go to a buffer "the   low      The text gives the slot rule and the write   TBD
+      pass has finished with", which would need a           lag behind the running pass's read.
+      fifth slot.
+C-13  ``2T + L`` holds only for a steady row       low      Latency is defined per pass.                 TBD
+      period.
+C-14  A configuration reset during a clear         low      Added to the table: the order is free.       none needed
+      handshake was missing from the table.
+===== ============================================ ======== ============================================ ====================
+
+Points that were suspected but not shown: a clear raised before the previous
+one's acknowledge fell (now excluded by the interface), the depth of the median
+network against five stages, reads while the pixel domain is in reset (now
+defined), a port blocked by a ``STATUS`` write during a long pixel reset, and
+unreset synchronizers at power-on.

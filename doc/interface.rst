@@ -72,13 +72,14 @@ address       name                    bits  access  content
 0x82          ``HF_THRESHOLD``        13:0  rw      high-frequency threshold
 0x83          ``GI_THRESHOLD``        12:0  rw      green-imbalance threshold
 0x84          ``DETECTOR_SHIFT``      7:0   rw      bits 3:0 ``HF_SHIFT``, bits 7:4 ``GI_SHIFT``
-0x88          ``UPDATE``              0     rw      write 1 to request an update; reads 1 while the
-                                                    request is up
+0x88          ``UPDATE``              0     rw      write 1 to request an update (a 0 has no
+                                                    effect); reads 1 while the request is up
 0x89          ``STATUS``              7:0   r/w1c   sticky flags
 0x8A          ``FRAME_COUNT``         7:0   r       frames started, modulo 256
 ============= ======================= ===== ======= ====================================================
 
-Addresses 0x00 to 0x84 are the *staging* registers. Their defaults form the
+``COEF``, ``CONTROL``, ``HEIGHT``, ``HF_THRESHOLD``, ``GI_THRESHOLD`` and
+``DETECTOR_SHIFT`` are the *staging* registers. Their defaults form the
 pass-through set: every coefficient 0 except tap 4 of every site and mode,
 which is 256; ``CONTROL`` 0; ``HEIGHT`` 1536; ``HF_THRESHOLD`` 16383;
 ``GI_THRESHOLD`` 8191; ``DETECTOR_SHIFT`` 0. The pixel domain's active set has
@@ -115,11 +116,14 @@ request and acknowledge then fall in turn. ``reg_ack`` for the write is given
 only when the pixel domain's acknowledge has been seen, so a read after it
 shows the cleared flags. A flag whose event occurs in the cycle of the clear
 stays set. Bit 7 is cleared at once. A write of ``STATUS`` with no pixel-domain
-bit set is acknowledged at once.
+bit set is acknowledged at once. A new clear request is raised only when the
+acknowledge of the previous clear has fallen, so clears never merge.
 
 A clear cannot complete while the pixel domain is in reset, so a ``STATUS``
-write then waits for its release. ``RESET_DEFAULTS`` is never cleared by a
-clear whose request was already up when the pixel-domain reset ended; write
+write then waits for its release. After a pixel-domain reset,
+``RESET_DEFAULTS`` can be cleared only by a clear request that the pixel domain
+has seen low after the reset ended and then high. A clear that was pending
+across the reset therefore leaves ``RESET_DEFAULTS`` set, and you write
 ``STATUS`` again to clear it.
 
 Frame count
@@ -128,7 +132,8 @@ Frame count
 ``FRAME_COUNT`` counts accepted start-of-frames. It is kept in the pixel domain,
 crosses as a Gray code through two-flop synchronizers and is converted back, so
 a read gives a value that the counter held no more than three ``cfg_clk``
-cycles earlier. A pixel-domain reset sets it to 0.
+cycles earlier. A pixel-domain reset sets it to 0, and a read within three
+``cfg_clk`` cycles of that reset may return any value.
 
 Update handshake
 ----------------
@@ -155,27 +160,28 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-stage synchronizer of that domain. In scan mode the
-synchronizers are bypassed.
+synchronizers are bypassed. The pixel domain leaves reset at the second or
+third rising edge of ``pix_clk`` after ``pix_rst_n`` rises, and an input word
+sampled from the fourth rising edge on is taken.
 
 **Pixel-domain reset alone.** The pipeline empties, the outputs go idle
 (``out_valid``, ``out_sol``, ``out_sof`` and ``out_data`` are 0), the active set
 returns to the pass-through set, the frame count returns to 0, the update
-acknowledge falls, and ``RESET_DEFAULTS`` is set. The other flags keep their
-values. The input is ignored until the first ``in_sof`` after release. The
+acknowledge falls, ``RESET_DEFAULTS`` is set and the other pixel-domain flags
+are cleared. The input is ignored until the first ``in_sof`` after release. The
 pixel domain never reads the staging registers except in the copy cycle of an
 update. An update request that is still up after release is taken at the next
 frame's row 1 as usual. Tell the block's software to issue an update after
 ``RESET_DEFAULTS`` is seen.
 
 **Configuration-domain reset alone.** The update request, the clear request,
-``reg_ack`` and the port's control clear at once. The staging registers have no
+``reg_ack``, ``STAGING_LOCKED`` and the port's control clear at once. The staging registers have no
 asynchronous reset. After release, once the update request has been low for two
 ``cfg_clk`` cycles and the synchronized update acknowledge is low, the staging
 registers and the clear mask are loaded with their defaults. The reset ends
 there: before that cycle the port takes no request and gives no ``reg_ack``.
 The first request sampled after the defaults are loaded is served as usual.
-``STAGING_LOCKED`` is cleared. The pixel domain keeps running with its active
-set.
+The pixel domain keeps running with its active set.
 
 Where requests meet
 -------------------
@@ -195,6 +201,12 @@ configuration reset during an update       request falls at once; if the copy ha
 handshake                                  set stands whole, otherwise the old one does;
                                            staging defaults load only after the pixel domain's
                                            acknowledge has fallen
+configuration reset during a clear          the request falls at once and no ``reg_ack`` is
+handshake                                  given; the masked flags may or may not be cleared
+                                           (the order is free)
+read of ``STATUS`` or ``FRAME_COUNT``      served at once with the synchronized values
+while the pixel domain is in reset         (``RESET_DEFAULTS`` set, other pixel flags and the
+                                           count 0 once the reset has crossed)
 access in the first cycle after            not taken until the staging defaults are loaded
 ``cfg_rst_n`` is released
 input in the first cycles after            ignored until the first ``in_sof``

@@ -129,8 +129,8 @@ when ``in_valid`` is high. ``in_sol`` and ``in_sof`` count only with
 Normal operation
 ~~~~~~~~~~~~~~~~
 
-A row starts with a word that carries ``in_sol``. From that cycle the block
-times the row itself: the row lasts exactly 1,024 cycles, and word ``j`` is
+A row starts with a word that carries ``in_sol`` outside a row. From that cycle
+the block times the row itself: the row lasts exactly 1,024 cycles, and word ``j`` is
 the input of cycle ``j`` of the row. Sent as intended, a row is 1,024
 consecutive valid words. Horizontal blanking may be zero cycles. A row with
 ``in_sof`` is row 0 of a new frame, and the frame has ``H`` rows, where ``H``
@@ -140,16 +140,24 @@ The block produces one output row, a *pass*, for every input row from row 2
 on: the pass for output row ``r`` starts with input row ``r+2``. The last two
 output rows come from two *virtual* passes that start ``T`` and ``2T`` cycles
 after the start of row ``H-1``, where ``T`` is the interval between the starts
-of rows ``H-2`` and ``H-1`` (at most 65,535 cycles). Output word ``k`` of
-output row ``r`` therefore leaves ``2T + L`` cycles after input word ``k`` of
-row ``r`` arrived, where ``L``, the pipeline latency, is the same for every
-word, real and virtual rows alike. ``L`` is at most 17 cycles.
+of rows ``H-2`` and ``H-1``. The interval counter saturates at 65,535 cycles,
+so rows further apart than that give virtual passes at 65,535 and 131,070
+cycles. Output word ``k`` of a real pass leaves ``L`` cycles after input word
+``k`` of the row that drives it, and output word ``k`` of a virtual pass leaves
+``L`` cycles after word ``k``'s cycle of the pass, where ``L``, the pipeline
+latency, is the same for every word. ``L`` is at most 17 cycles. With a steady
+row period ``T``, every output row ``r`` therefore leaves ``2T + L`` cycles
+after input row ``r``.
 
-The virtual passes run whether or not the next frame has started. Rows 0 and
-1 of the next frame are written to the line buffer while the virtual passes
-read the previous frame, each row into the buffer that the pass before it has
-finished with. You can therefore send the next frame with no vertical blanking
-at all, as long as its rows keep the row period ``T``.
+Rows are counted across frames, and row ``n`` of this count is written to row
+slot ``n mod 4`` of the line buffer, overwriting the row four back. Each word is
+written one or more cycles after the running pass has read the same address,
+so a pass always reads the old row. The virtual passes run whether or not the
+next frame has started, while the next frame's rows 0 and 1 are written behind
+their reads. You can therefore send the next frame with no vertical blanking at
+all, as long as its rows keep the row period ``T``. A row accepted after row
+``H-1`` that starts before a virtual pass is due would overwrite a row that the
+pass still needs, so it cancels that pass (see below).
 
 Every output row has exactly 1,024 consecutive valid words. ``out_sol`` marks
 word 0 of each output row and ``out_sof`` word 0 of output row 0. ``out_data``
@@ -166,9 +174,12 @@ case                              outcome                                      s
 ================================= ============================================ ==================
 ``in_valid`` low inside a row     the row repeats its last received word in    ``VALID_GAP``
                                   that cycle (word 0 cannot be missing)
-``in_sol`` inside a row (the      the new row and its words are ignored; the   ``LINE_OVERLAP``
-previous row was short)           rest of the current row repeats its last
-                                  word received before the ``in_sol``
+``in_sol`` inside a row (the      the new row is ignored and not timed; the    ``LINE_OVERLAP``
+previous row was short), with or  rest of the current row repeats its last
+without ``in_sof``                word received before the ``in_sol``; words
+                                  after the current row ends are stray words;
+                                  an ``in_sof`` there is lost, so later rows
+                                  join the current frame
 valid word outside a row without  discarded                                    ``STRAY_WORD``
 ``in_sol`` (long row or missing
 start-of-line)
@@ -177,17 +188,19 @@ after the frame's ``H`` rows      stray words
 ``in_sof`` before the frame's     the frame ends there; output rows whose      ``EARLY_FRAME``
 ``H`` rows have arrived           pass has not started are not sent, and no
                                   virtual pass is made
-row 0 of the next frame starts    both virtual passes are cancelled            ``SHORT_BLANKING``
+first row accepted after row       both virtual passes are cancelled            ``SHORT_BLANKING``
+``H-1`` (of any frame) starts
 before the first virtual pass is
 due
-row 1 of the next frame starts    the second virtual pass is cancelled         ``SHORT_BLANKING``
-before the second virtual pass is
-due
+second row accepted after row     the second virtual pass is cancelled         ``SHORT_BLANKING``
+``H-1`` starts before the second
+virtual pass is due
 frame height under 2              taken as 2                                   ``HEIGHT_CLAMPED``
 ================================= ============================================ ==================
 
-A pass that has started always completes. Before the first ``in_sof`` after a
-pixel-domain reset the input is ignored and no flag is set.
+``LINE_OVERLAP`` takes precedence over ``EARLY_FRAME``. A pass that has started
+always completes. Before the first ``in_sof`` after a pixel-domain reset the
+input is ignored and no flag is set.
 
 Settings and frame start
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,10 +215,11 @@ frame has started. The new settings therefore apply to the whole new frame and
 to nothing before it. A frame that ends after its row 0 makes no copy, and the
 update waits for the next frame.
 
-Each unit takes the settings that it uses (the coefficients of each lane's
-site, the thresholds and shifts, the sites themselves) from the active set when
-the first window of a pass reaches it, which is within 16 cycles of the pass
-start, and holds them for the rest of the pass. A pass of the previous frame
+Each pipeline stage that uses a setting (the coefficients of each lane's site,
+the thresholds and shifts, the sites themselves) takes it from the active set
+when the first word of a pass reaches that stage, and holds it for the rest of
+the pass, or the setting travels down the pipeline with the words. Every stage
+does so before the copy cycle, less than 16 cycles after the pass starts. A pass of the previous frame
 that is still in the pipeline after the copy keeps its own settings.
 
 Pipeline
