@@ -31,6 +31,31 @@ package bac_pkg;
   localparam logic [7:0] ADDR_STATUS = 8'h89;
   localparam logic [7:0] ADDR_FRAME_COUNT = 8'h8A;
 
+  // stage counts of the units after the window register
+  localparam int RESAMPLER_STAGES = 5;
+  localparam int BLEND_STAGES = 2;
+
+  // Edges from the one that samples input word k into the input register to
+  // the one that loads output word k into the output register. The testbench
+  // counts one more, from the input's cycle at the pins to the output's.
+  localparam int PIPELINE_LATENCY = 13;
+
+  // settings copy after the start of row 1 of a frame
+  localparam int COPY_DELAY = 16;
+
+  // line buffer
+  localparam int ROW_SLOTS = 4;
+  localparam int PERIOD_BITS = 16;
+
+  // defaults of the staging registers and the active set; every site has
+  // nine coefficient registers whatever TAPS is
+  localparam int TAPS_PER_SITE = 9;
+  localparam int CENTRE_TAP = 4;
+  localparam logic [9:0] UNITY_COEF = 10'd256;
+  localparam logic [10:0] HEIGHT_DEFAULT = 11'd1536;
+  localparam logic [13:0] HF_THRESHOLD_DEFAULT = 14'd16383;
+  localparam logic [12:0] GI_THRESHOLD_DEFAULT = 13'd8191;
+
   // status bits
   localparam int STATUS_RESET_DEFAULTS = 0;
   localparam int STATUS_HEIGHT_CLAMPED = 1;

@@ -1,0 +1,6 @@
+# Eldorado-BAC sign-off configuration
+include = "signoff/eldorado_bac.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
