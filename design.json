@@ -47,7 +47,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=edges",
@@ -56,7 +56,9 @@
       "+test=config_reset",
       "+test=update",
       "+test=malformed",
-      "+test=height"
+      "+test=height",
+      "+test=handshake",
+      "+test=scan_mode"
     ],
     "timescale": "1ns/1ps"
   },
