@@ -68,7 +68,13 @@
     "sky130_sram_2kbyte_1rw1r_32x512_8"
   ],
   "platform": "sky130hd",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/eldorado_bac.sdc",
+      "flow/eldorado_bac_shift.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

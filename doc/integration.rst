@@ -10,18 +10,11 @@ the scan pins are on the south edge.
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views/``.
-
-================ ==============================================
-view             use
-================ ==============================================
-GDS              the block's layout, with the SRAM layouts merged
-LEF              abstract for placement and routing above the block
-Liberty          timing at the slow, typical and fast corners
-netlist          the final gate-level Verilog
-SPEF             parasitics at each corner
-SDC              the constraints of both modes
-================ ==============================================
+The hand-off is the GDS with the SRAM layouts merged, a LEF abstract, Liberty
+at the slow, typical and fast corners, the final netlist, SPEF at each corner
+and the SDC of both modes. ``make finish`` writes the final database, netlist
+and GDS under ``build/flow/``. The make target for the LEF, Liberty and SPEF
+views is not written yet.
 
 Clocks and resets
 -----------------

@@ -323,3 +323,64 @@ about eight such levels once the scan mux and the clock gate are counted. At
 82 MHz every path loses 0.463 ns, so the base database is closed with about
 0.3 ns of setup margin to keep the ECO within its budget of 4% of the
 standard cells.
+
+Size
+----
+
+With ``TAPS = 9``, ORFS synthesis gives 25,371 cells (25,363 standard cells
+and the eight SRAMs), against the plan's estimate of about 36,000. Nine is the
+largest tap count, so ``TAPS`` stays at 9. No cell is added to reach a size.
+The count depends on the synthesis settings: the stock settings gave 21,499
+cells, and an empty adder map with ``-noabc`` gave 45,148 for less than a
+nanosecond of gain on a pipeline with 4.5 ns of slack. After placement the
+block holds 32,989 standard cells, scan flops and repair buffers included, and
+46,619 tap cells.
+
+Floorplan
+---------
+
+The die is 3,844 x 1,537.6 um, a 2.5:1 rectangle long east-west, with the
+core 10.12 um in from the sides and 10.88 um from the top and bottom. The
+outline was recomputed from the placed area so that standard cells, taps and
+macros fill 46% of the core:
+
+============================== ==============
+item                           area (mm2)
+============================== ==============
+eight SRAMs (683.10 x 416.54)  2.276
+standard cells and taps        0.39
+core                           5.80
+============================== ==============
+
+The macros stand in two rows of four along the south and north core edges, 40
+um in from the edge and 60 um apart, starting at the west. The left-half
+macros form the south row (``R0``) and the right-half macros the north row
+(``MX``), so the read ports, ``clk1`` and ``dout1`` face the central channel,
+which is about 630 um tall. Each macro's top edge sits 0.8 um above a multiple
+of 6.9 um, where the routing grid reaches every pin. Soft blockages keep logic
+out of the gaps between macros.
+
+Pixel input and ``pix_clk``, ``pix_rst_n`` are on the west edge, the pixel
+output on the east edge, and the register port, ``cfg_clk``, ``cfg_rst_n``
+and the scan pins on the south edge. The input registers sit at the west end
+of the channel, the read-capture registers at each macro's read port, the
+window and the datapath in the channel's eastern part, and the output
+registers by the east edge. Signals use met1 to met4.
+
+Power grid
+----------
+
+The grid has met4 vertical stripes (1.6 um at a 54.4 um pitch) and met5
+horizontal straps over the whole core, which cross the macros and join each
+macro's met4 ring. The supply pins are the met5 strap ends on the west and
+east edges.
+
+The static drop limit is 2.5% of 1.60 V, 40 mV per rail, and the straps are
+held to two thirds of it, 26.7 mV. With 30 mW of logic and 5 mW for each of the
+eight SRAMs the block draws 70 mW, about 44 mA. A met5 strap 4.0 um wide
+(0.0285 ohm per square) across the 3,844 um die has 27.4 ohm, and a strap fed
+from both ends with evenly spread current drops ``I x R / 8``. With 15 straps
+per net at a 100 um pitch the mean strap carries 2.93 mA and drops 10.0 mV.
+The most loaded strap crosses a macro row and carries about 4.4 mA, which gives
+15 mV (0.94%). The met4 stripes and met1 rails add under 0.1 mV at five times
+the mean logic density.

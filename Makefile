@@ -1,0 +1,162 @@
+# Eldorado-BAC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_THREADS := 8
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+ORFS_RESULTS := $(BUILD)/orfs/results/sky130hd/eldorado_bac/base
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+
+.PHONY: all synth floorplan place check-floorplan early congestion picture FORCE
+all: place
+
+# Content stamps. A stamp lists the hashes of its inputs and the stamp of
+# the stage before, and is rewritten only when one of them changes. Each
+# stage depends on its stamp, and on the database before it only for order,
+# so it reruns on a change of content and never on a date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) >$@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Time a stage and keep its log
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	  $(OPENROAD) flow/$(2).tcl >$(LOGS)/$(1).log 2>&1 || { echo "$(1): failed, see $(LOGS)/$(1).log"; tail -5 $(LOGS)/$(1).log; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+endef
+
+# SRAM views
+$(STAMPS)/views: scripts/sram_views.sh FORCE
+	$(stamp)
+
+$(BUILD)/views/$(SRAM).lib: $(STAMPS)/views
+	scripts/sram_views.sh $(BUILD)/views
+	@touch $@
+
+# Synthesis
+RTL := $(sort $(wildcard rtl/*.sv))
+
+$(STAMPS)/synth: $(STAMPS)/views $(RTL) flow/config.mk flow/eldorado_bac.sdc FORCE
+	$(stamp)
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth | $(BUILD)/views/$(SRAM).lib
+	@mkdir -p $(LOGS)
+	@echo "synth: started"
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_THREADS) clean_synth >/dev/null; \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_THREADS) \
+	    $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v >$(LOGS)/synth.log 2>&1 || { echo "synth: failed, see $(LOGS)/synth.log"; tail -5 $(LOGS)/synth.log; exit 1; }; \
+	  echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@awk '/=== design hierarchy ===/ { found = 1 } found && /eldorado_bac$$/ { print "synth: " $$1 " cells, " $$2 " um2 with the SRAMs"; exit }' \
+	  $(BUILD)/orfs/reports/sky130hd/eldorado_bac/base/synth_stat.txt
+
+# Floorplan, pins, power grid, taps and scan flops
+$(STAMPS)/floorplan: $(STAMPS)/synth flow/floorplan.tcl flow/common.tcl FORCE
+	$(stamp)
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan | $(BUILD)/1_synth.v
+	$(call run_stage,2_1_floorplan,floorplan)
+
+$(STAMPS)/pins: $(STAMPS)/floorplan flow/pins.tcl FORCE
+	$(stamp)
+$(BUILD)/2_2_pins.odb: $(STAMPS)/pins | $(BUILD)/2_1_floorplan.odb
+	$(call run_stage,2_2_pins,pins)
+
+$(STAMPS)/grid: $(STAMPS)/pins flow/grid.tcl FORCE
+	$(stamp)
+$(BUILD)/2_3_grid.odb: $(STAMPS)/grid | $(BUILD)/2_2_pins.odb
+	$(call run_stage,2_3_grid,grid)
+
+$(STAMPS)/taps: $(STAMPS)/grid flow/taps.tcl FORCE
+	$(stamp)
+$(BUILD)/2_4_taps.odb: $(STAMPS)/taps | $(BUILD)/2_3_grid.odb
+	$(call run_stage,2_4_taps,taps)
+
+$(STAMPS)/scan: $(STAMPS)/taps flow/scan.tcl FORCE
+	$(stamp)
+$(BUILD)/2_5_scan.odb: $(STAMPS)/scan | $(BUILD)/2_4_taps.odb
+	$(call run_stage,2_5_scan,scan)
+
+floorplan: $(BUILD)/2_5_scan.odb
+
+# Placement
+$(STAMPS)/global_place: $(STAMPS)/scan flow/global_place.tcl FORCE
+	$(stamp)
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place | $(BUILD)/2_5_scan.odb
+	$(call run_stage,3_1_global_place,global_place)
+
+$(STAMPS)/scan_chains: $(STAMPS)/global_place flow/scan_chains.tcl FORCE
+	$(stamp)
+$(BUILD)/3_2_scan_chains.odb: $(STAMPS)/scan_chains | $(BUILD)/3_1_global_place.odb
+	$(call run_stage,3_2_scan_chains,scan_chains)
+
+$(STAMPS)/detail_place: $(STAMPS)/scan_chains flow/detail_place.tcl FORCE
+	$(stamp)
+$(BUILD)/3_3_detail_place.odb: $(STAMPS)/detail_place | $(BUILD)/3_2_scan_chains.odb
+	$(call run_stage,3_3_detail_place,detail_place)
+
+place: $(BUILD)/3_3_detail_place.odb
+
+# Placement reports
+congestion: $(BUILD)/3_3_detail_place.odb
+	$(call run_stage,congestion,congestion)
+
+picture: export QT_QPA_PLATFORM := offscreen
+picture: $(BUILD)/3_3_detail_place.odb
+	$(call run_stage,picture,picture)
+
+# Floorplan and scan targets, and the check's own failing case, which must
+# fail on each of the five targets that it breaks
+check-floorplan: $(BUILD)/3_3_detail_place.odb
+	CHECK_DB=$(BUILD)/3_3_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	@mkdir -p $(BUILD)/tests
+	CHECK_DB=$(BUILD)/3_3_detail_place.odb BAD_DB=$(BUILD)/tests/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl
+	@if CHECK_DB=$(BUILD)/tests/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl >$(BUILD)/tests/bad_floorplan.log 2>&1; then \
+	  echo "check-floorplan: the bad floorplan passed"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/tests/bad_floorplan.log
+	@for item in macros keepouts pins scan layers; do \
+	  grep -q "^FAIL $$item:" $(BUILD)/tests/bad_floorplan.log || { echo "check-floorplan: $$item was not caught"; exit 1; }; done
+	@echo "check-floorplan: the bad floorplan failed on every broken target"
+
+# Sign-off of constraints and taps on the placed database
+early: $(BUILD)/3_3_detail_place.odb
+	signoff run signoff/eldorado_bac.toml --early $(BUILD)/3_3_detail_place.odb
+
+include flow/backend.mk
+
+# Continuous integration: RTL checks, the flow through detailed placement,
+# the early sign-off run and the project's own checks
+.PHONY: ci own-checks
+ci:
+	signoff run signoff/eldorado_bac.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: $(BUILD)/3_3_detail_place.odb
+	tests/fourstate.sh
+	tests/gate_activity.sh
+	tests/scan_shift.sh $(BUILD)/3_3_detail_place.odb
+
+# Every stage from a clean checkout, the whole sign-off run and the
+# project's own checks on the final database
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/eldorado_bac.toml --out build/signoff_full -j 8
+	tests/fourstate.sh
+	tests/gate_activity.sh
+	tests/scan_shift.sh $(BUILD)/6_final.odb

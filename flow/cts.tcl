@@ -1,0 +1,98 @@
+# Eldorado-BAC clock tree
+
+source flow/common.tcl
+source flow/stage_reports.tcl
+open_stage 3_3_detail_place
+set_repair_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Put each SRAM port's clock gate beside the macro's clock pin, one size
+# up. The pins of the write port face the gaps between macros and those
+# of the read port face the channel, and a gate left by its enable logic
+# drove a wire of up to 800 um to its pin, at several ns of slew.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set macro_box [$inst getBBox]
+  foreach pin_name {clk0 clk1} {
+    set iterm [$inst findITerm $pin_name]
+    set gate ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set gate [$other getInst] }
+    }
+    if {$gate eq "" || ![string match *sdlclkp* [[$gate getMaster] getName]]} {
+      utl::error FLW 70 "[$inst getName]/$pin_name is not driven by a clock gate"
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [ord::microns_to_dbu 3.0]
+    set width [$gate_master getWidth]
+    set distances [dict create \
+      west [expr {$x - [$macro_box xMin]}] east [expr {[$macro_box xMax] - $x}] \
+      south [expr {$y - [$macro_box yMin]}] north [expr {[$macro_box yMax] - $y}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    switch $side {
+      west { set x [expr {[$macro_box xMin] - $gap - $width}] }
+      east { set x [expr {[$macro_box xMax] + $gap}] }
+      south { set y [expr {[$macro_box yMin] - $gap - [$gate_master getHeight]}] }
+      north { set y [expr {[$macro_box yMax] + $gap}] }
+    }
+    $gate swapMaster $gate_master
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr moved_gates
+  }
+}
+puts "cts: $moved_gates SRAM clock gates moved beside their pins"
+detailed_placement
+
+# Build both trees. Leaves are clustered and levels balanced, so that the
+# clock-gated branches meet the free ones. The trees get no non-default
+# rule, because later repair and global routing stopped on one (ODB-0445,
+# GRT-0183).
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+  -balance_levels -repair_clock_nets -apply_ndr none
+
+# Time the propagated tree. Reading the SDC again puts each port budget
+# against the mean arrival of the clock's registers.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_port_skew 4_1_cts_tree
+report_stage_timing 4_1_cts_tree
+
+# Keep the registers at ports within 70% of the port-skew limit of the
+# mean arrival at the slow corner. The gated branches' arrivals spread over
+# 1.8 ns, and the scan chains begin and end on registers anywhere in them.
+repair_port_skew 0.7
+report_port_skew 4_1_cts_skew
+
+# Legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_design
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
+
+# Legalize the repair
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+
+# Check supplies and constraints
+check_supplies
+check_constrained
+check_exceptions
+
+report_port_skew 4_1_cts
+report_stage_timing 4_1_cts
+puts [format "timing: 4_1_cts hold WNS %.3f ns" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+save_stage 4_1_cts
