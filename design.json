@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/eldorado_bac.sdc",
-      "flow/eldorado_bac_shift.sdc"
+      "flow/eldorado_bac.sdc"
     ]
   },
   "goal": null,

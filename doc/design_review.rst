@@ -13,35 +13,35 @@ First review
 ===== ============================================ ======== ============================================ ====================
 id    failing case                                 severity fix                                          covered by
 ===== ============================================ ======== ============================================ ====================
-DR-1  With a write lag of one cycle, words 511 and high     Port 0 and port 1 of each macro are          TBD
-      1023 were written after their half had been           selected and clock-gated separately: port 1
-      deselected, so output columns 1020 to 1025            by the read column's half, port 0 by the
+DR-1  With a write lag of one cycle, words 511 and high     Port 0 and port 1 of each macro are          ``edges``;
+      1023 were written after their half had been           selected and clock-gated separately: port 1  ``bac_sram``
+      deselected, so output columns 1020 to 1025            by the read column's half, port 0 by the     assertion
       and 2044 to 2047 were wrong in every row.             delayed write column's half. An assertion in
                                                             ``bac_sram`` checks every write.
-DR-2  Row -1 was filled from row 0, which has the  high     Missing rows and columns take the nearest    TBD
+DR-2  Row -1 was filled from row 0, which has the  high     Missing rows and columns take the nearest    ``flat_field``
       other row's colors, so green took red taps            same-color sample: rows -2 and -1 from rows
       and the median mixed colors.                          0 and 1, rows H and H+1 from H-2 and H-1.
-DR-3  After a pixel-domain reset the active set    high     A pixel-domain reset loads the pass-through  TBD
+DR-3  After a pixel-domain reset the active set    high     A pixel-domain reset loads the pass-through  ``pixel_reset``
       was reloaded from staging at the next frame           set and sets ``RESET_DEFAULTS``; staging is
       start with no request, so an uncommitted or           read only under the update handshake.
       half-written set could be applied.
-DR-4  A configuration reset cleared staging while  high     Staging has no asynchronous reset; its       TBD
+DR-4  A configuration reset cleared staging while  high     Staging has no asynchronous reset; its       ``config_reset``
       the pixel domain could still copy it, so a            defaults load only after the request has
       frame could get a mix of old and default              been low for two cycles and the synchronized
       bits.                                                 acknowledge is low.
-DR-5  The SRAM address and mask pins' 40 ps slew   high     The flow reads a run-time copy of the        TBD
-      limit is met by no cell at the slow corner,           Liberty without that limit, the SDC sets a
-      and the read port's pins are not all on the           maximum transition on those pins, and they
+DR-5  The SRAM address and mask pins' 40 ps slew   high     The flow reads a run-time copy of the        ``make early``;
+      limit is met by no cell at the slow corner,           Liberty without that limit, the SDC sets a   timing in
+      and the read port's pins are not all on the           maximum transition on those pins, and they   the whole run
       channel face.                                         are listed under ``[[timing.macro_pin]]``.
-DR-6  ``out_data`` held the last word or X while   medium   The output data register has a reset, loads  TBD
-      ``out_valid`` was low.                                zero when no valid word arrives, and its
+DR-6  ``out_data`` held the last word or X while   medium   The output data register has a reset, loads  every run;
+      ``out_valid`` was low.                                zero when no valid word arrives, and its     ``tests/fourstate.sh``
                                                             gate also opens on ``out_valid``.
-DR-7  With zero horizontal blanking the next row's medium   Start-of-line travels with the data, and     TBD
-      start-of-line switched coefficients under the         each lane loads its coefficients when the
-      last words of the previous row.                       row's first window reaches the multipliers.
-DR-8  At minimum vertical blanking a copy tested   medium   Replaced in the second review: the copy is   TBD
+DR-7  With zero horizontal blanking the next       medium   Start-of-line travels with the data, and     ``edges``
+      row's start-of-line switched coefficients             each lane loads its coefficients when the
+      under the last words of the previous row.             row's first window reaches the multipliers.
+DR-8  At minimum vertical blanking a copy tested   medium   Replaced in the second review: the copy is   ``update``
       only at start-of-frame never happened.                made 16 cycles after row 1 starts.
-DR-9  A frame height of 1 gives no row period for  medium   Heights under 2 are taken as 2 and flagged.  TBD
+DR-9  A frame height of 1 gives no row period for  medium   Heights under 2 are taken as 2 and flagged.  ``height``
       the virtual rows.
 ===== ============================================ ======== ============================================ ====================
 
@@ -51,17 +51,17 @@ Second review
 ===== ============================================ ======== ============================================ ====================
 id    failing case                                 severity fix                                          covered by
 ===== ============================================ ======== ============================================ ====================
-R2-1  A write held through a configuration reset   high     The configuration reset ends when the        TBD
+R2-1  A write held through a configuration reset   high     The configuration reset ends when the        ``config_reset``
       was acknowledged in the first cycle after             staging defaults are loaded; until then the
       release and then overwritten by the late              port takes no request and gives no
       default load, with no flag.                           ``reg_ack``.
-R2-2  With vertical blanking under two row         high     The virtual passes run concurrently with the TBD
-      periods, the next start-of-frame cut the              next frame's rows 0 and 1, which are written
+R2-2  With vertical blanking under two row         high     The virtual passes run concurrently with the ``height``,
+      periods, the next start-of-frame cut the              next frame's rows 0 and 1, which are written ``workload``
       virtual rows and one or two output rows were          behind the passes' reads; a virtual pass is
       lost in every frame.                                  cancelled only if the next frame's row
                                                             arrives before it is due.
-R2-3  Sticky status bits had no clear, and a       medium   Flags are held in the pixel domain and       TBD
-      pixel-domain pulse could fall between                 cleared by a write-one-to-clear handshake; a
+R2-3  Sticky status bits had no clear, and a       medium   Flags are held in the pixel domain and       ``handshake``,
+      pixel-domain pulse could fall between                 cleared by a write-one-to-clear handshake; a ``malformed``
       ``cfg_clk`` edges.                                    new event wins over a clear.
 ===== ============================================ ======== ============================================ ====================
 
@@ -76,38 +76,38 @@ against the requirements.
 ===== ============================================ ======== ============================================ ====================
 id    failing case                                 severity fix                                          covered by
 ===== ============================================ ======== ============================================ ====================
-C-1   With a row period of 3,000 cycles, a frame   high     Cancellation counts rows accepted after row  TBD
+C-1   With a row period of 3,000 cycles, a frame   high     Cancellation counts rows accepted after row  ``height``
       that ends after its row 0 left the previous           ``H-1`` of any frame, not rows of the next
-      frame's second virtual pass standing; it then         frame.
-      read overwritten rows and overlapped the
-      following frame's first pass.
-C-2   A row interval over 65,535 cycles wrapped    medium   The interval counter saturates, and the      TBD
+      frame's second virtual pass standing, which           frame.
+      then read overwritten rows and overlapped
+      the following frame's first pass.
+C-2   A row interval over 65,535 cycles wrapped    medium   The interval counter saturates, and the      not covered
       the row-period counter and started a virtual          specification states the outcome.
       pass inside a real one.
-C-3   ``in_sof`` inside a row matched both         medium   ``LINE_OVERLAP`` takes precedence; the       TBD
+C-3   ``in_sof`` inside a row matched both         medium   ``LINE_OVERLAP`` takes precedence; the       ``malformed``
       ``LINE_OVERLAP`` and ``EARLY_FRAME``.                 frame start is lost.
-C-4   An ignored row's own timing, and whether its medium   An ignored row is not timed; its words after TBD
-      later words were stray, was undefined.                the current row ends are stray words.
-C-5   One settings register per unit could not     medium   Each stage takes a setting when a pass's     TBD
-      serve the last words of a pass and the first          first word reaches it, or the setting
+C-4   An ignored row's own timing, and whether     medium   An ignored row is not timed, and its words   ``malformed``
+      its later words were stray, was undefined.            after the current row ends are stray words.
+C-5   One settings register per unit could not     medium   Each stage takes a setting when a pass's     ``height``,
+      serve the last words of a pass and the first          first word reaches it, or the setting        ``edges``
       words of the next at zero blanking.                   travels with the words.
-C-6   Status bits 1 to 6 had no reset and read as  medium   A pixel-domain reset clears them and sets    TBD
+C-6   Status bits 1 to 6 had no reset and read as  medium   A pixel-domain reset clears them and sets    ``pixel_reset``
       unknown after power-on.                               ``RESET_DEFAULTS``.
-C-7   "A clear already up when the reset ended"    medium   Only a clear request seen low after the      TBD
+C-7   "A clear already up when the reset ended"    medium   Only a clear request seen low after the      ``pixel_reset``
       cannot be told apart through a synchronizer           reset ended and then high can clear
       from one raised just after.                           ``RESET_DEFAULTS``.
-C-8   The cycle at which a pixel reset ends was    medium   The specification gives the edge from which  TBD
+C-8   The cycle at which a pixel reset ends was    medium   The specification gives the edge from which  ``pixel_reset``
       not defined, so a start-of-frame right after          input is taken.
       release could be kept or lost.
 C-9   A Gray count cleared by reset changes        low      A read within three ``cfg_clk`` cycles of a  none needed
       several bits at once.                                 pixel reset may return any value.
 C-10  Reserved addresses lay inside the staging    low      Staging registers are listed by name.        none needed
       address range.
-C-11  A write of 0 to ``UPDATE`` was undefined.    low      It has no effect.                            TBD
-C-12  The text said new rows go to a buffer "the   low      The text gives the slot rule and the write   TBD
-      pass has finished with", which would need a           lag behind the running pass's read.
+C-11  A write of 0 to ``UPDATE`` was undefined.    low      It has no effect.                            ``update``
+C-12  The text said new rows go to a buffer "the   low      The text gives the slot rule and the write   ``height``,
+      pass has finished with", which would need a           lag behind the running pass's read.          ``scan_mode``
       fifth slot.
-C-13  ``2T + L`` holds only for a steady row       low      Latency is defined per pass.                 TBD
+C-13  ``2T + L`` holds only for a steady row       low      Latency is defined per pass.                 every run
       period.
 C-14  A configuration reset during a clear         low      Added to the table: the order is free.       none needed
       handshake was missing from the table.

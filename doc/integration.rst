@@ -26,7 +26,7 @@ clock pin and a ``buf_4`` driving every other input.
 
 Assert each reset asynchronously, low, for at least two cycles of its clock.
 The block releases each domain through its own synchronizer. You can reset
-either domain alone while the other runs (see :doc:`interface`).
+either domain alone while the other runs (see the interface document).
 
 Port budgets
 ------------

@@ -10,7 +10,7 @@ macro in sky130hd, built with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` line
 buffers, and runs at 79 MHz (82 MHz after the timing ECO).
 
 The register port, the status flags and the update handshake are given in
-:doc:`interface`. This document covers the image processing, the frame rules,
+the interface document. This document covers the image processing, the frame rules,
 the pipeline and the physical plan.
 
 Image format
@@ -134,7 +134,7 @@ the block times the row itself: the row lasts exactly 1,024 cycles, and word ``j
 the input of cycle ``j`` of the row. Sent as intended, a row is 1,024
 consecutive valid words. Horizontal blanking may be zero cycles. A row with
 ``in_sof`` is row 0 of a new frame, and the frame has ``H`` rows, where ``H``
-is the frame height in force (see :doc:`interface`).
+is the frame height in force (see the interface document).
 
 The block produces one output row, a *pass*, for every input row from row 2
 on: the pass for output row ``r`` starts with input row ``r+2``. The last two
@@ -167,7 +167,7 @@ Malformed input
 ~~~~~~~~~~~~~~~
 
 Whatever the input does, the output keeps its format. Each case below sets a
-sticky status bit (see :doc:`interface`).
+sticky status bit (see the interface document).
 
 ================================= ============================================ ==================
 case                              outcome                                      status bit
@@ -207,7 +207,7 @@ Settings and frame start
 
 The active set (coefficients of the binning mode selected in staging,
 thresholds, shifts, binning mode, Bayer phase and frame height) is replaced
-from staging only through the update handshake of :doc:`interface`. The copy is
+from staging only through the update handshake of the interface document. The copy is
 made 16 cycles after row 1 of a frame starts, if the synchronized update
 request is high in that cycle. By then every pass of the previous frame has
 started or been cancelled, and has taken its settings, while no pass of the new
