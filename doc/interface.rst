@@ -45,9 +45,10 @@ You hold ``reg_req`` high, with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 steady, until you see ``reg_ack``. The block samples the request on each rising
 edge of ``cfg_clk`` and answers with ``reg_ack`` high for exactly one cycle.
 For a read, ``reg_rdata`` is valid in that cycle and zero otherwise. An access
-normally takes two cycles from the first edge that samples the request to the
-edge that samples ``reg_ack``. A write to ``STATUS`` can take longer (see
-below). Your logic must not depend on the latency.
+takes two cycles from the first edge that samples the request to the edge that
+samples ``reg_ack``. A write to ``STATUS`` or ``UPDATE`` can wait longer for a
+handshake (see below), and the first access after a configuration reset waits
+for the staging defaults.
 
 The block ignores the request sampled on the edge that ends the ``reg_ack``
 cycle, so a request that you are still holding when you see the acknowledge is

@@ -247,9 +247,11 @@ S11-S12 blend: weight times difference, round and clip
 S13     output register
 ======= =====================================================================
 
-The stage list above is the plan for ``L`` of 13 to 17 cycles. The RTL's
-exact figure is measured by the testbench (``FIGURE pipeline_latency_cycles``)
-and must be the same in every run.
+Counted this way, from the input's cycle at the pins to the output's, the
+RTL's latency is 14 cycles in every testbench run
+(``FIGURE pipeline_latency_cycles``), which leaves three of the 17 cycles
+unused. Counted from the edge that samples the input to the edge that loads the
+output register, as ``PIPELINE_LATENCY`` in the package does, it is 13.
 
 Memories
 --------
