@@ -14,11 +14,11 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# Route. Three gcells overflow by one track each, at SRAM pins on the
-# macros' top edges, where the edge below lies inside the macro and has no
-# vertical capacity. Detailed routing reaches those pins from above, so the
-# overflow is allowed here and judged in the congestion report, and the
-# router's extra rounds, which cannot remove it, are cut to five.
+# Route. The overflow sits on the macros' top edges, where nets from the
+# channel to the strips beyond the macro rows cross a row instead of
+# going round it through the gaps. It is allowed so that the stage writes
+# a database, and the router's extra rounds, which did not lower it, are
+# cut to five. Detailed routing then leaves shorts on those nets.
 pin_access
 set route_options {-allow_congestion -congestion_iterations 5}
 global_route {*}$route_options -verbose -congestion_report_file $reports_dir/5_1_global_route.congestion.rpt

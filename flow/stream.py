@@ -13,6 +13,10 @@ top = "eldorado_bac"
 technology = db.Technology()
 technology.load(technology_file)
 options = technology.load_layout_options
+
+# Leave out placement blockages and regions, which have no mask layer
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
 layout = db.Layout()
 layout.read(def_file, options)
 print(f"stream: read {def_file}")

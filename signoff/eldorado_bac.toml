@@ -101,54 +101,22 @@ reason = "Scan chain 0 ends on a staging register of the configuration clock, ch
 
 [power]
 sources.VDD = [
-  ["met5", 4.0, 85.88], ["met5", 3876.0, 85.88], ["met5", 4.0, 185.88], ["met5", 3876.0, 185.88],
-  ["met5", 4.0, 285.88], ["met5", 3876.0, 285.88], ["met5", 4.0, 385.88], ["met5", 3876.0, 385.88],
-  ["met5", 4.0, 485.88], ["met5", 3876.0, 485.88], ["met5", 4.0, 585.88], ["met5", 3876.0, 585.88],
-  ["met5", 4.0, 685.88], ["met5", 3876.0, 685.88], ["met5", 4.0, 785.88], ["met5", 3876.0, 785.88],
-  ["met5", 4.0, 885.88], ["met5", 3876.0, 885.88], ["met5", 4.0, 985.88], ["met5", 3876.0, 985.88],
-  ["met5", 4.0, 1085.88], ["met5", 3876.0, 1085.88], ["met5", 4.0, 1185.88], ["met5", 3876.0, 1185.88],
-  ["met5", 4.0, 1285.88], ["met5", 3876.0, 1285.88], ["met5", 4.0, 1385.88], ["met5", 3876.0, 1385.88],
-  ["met5", 4.0, 1485.88], ["met5", 3876.0, 1485.88],
+  ["met5", 4.0, 85.88], ["met5", 3840.0, 85.88], ["met5", 4.0, 185.88], ["met5", 3840.0, 185.88],
+  ["met5", 4.0, 285.88], ["met5", 3840.0, 285.88], ["met5", 4.0, 385.88], ["met5", 3840.0, 385.88],
+  ["met5", 4.0, 485.88], ["met5", 3840.0, 485.88], ["met5", 4.0, 585.88], ["met5", 3840.0, 585.88],
+  ["met5", 4.0, 685.88], ["met5", 3840.0, 685.88], ["met5", 4.0, 785.88], ["met5", 3840.0, 785.88],
+  ["met5", 4.0, 885.88], ["met5", 3840.0, 885.88], ["met5", 4.0, 985.88], ["met5", 3840.0, 985.88],
+  ["met5", 4.0, 1085.88], ["met5", 3840.0, 1085.88], ["met5", 4.0, 1185.88], ["met5", 3840.0, 1185.88],
+  ["met5", 4.0, 1285.88], ["met5", 3840.0, 1285.88], ["met5", 4.0, 1385.88], ["met5", 3840.0, 1385.88],
+  ["met5", 4.0, 1485.88], ["met5", 3840.0, 1485.88],
 ]
 sources.VSS = [
-  ["met5", 4.0, 35.88], ["met5", 3876.0, 35.88], ["met5", 4.0, 135.88], ["met5", 3876.0, 135.88],
-  ["met5", 4.0, 235.88], ["met5", 3876.0, 235.88], ["met5", 4.0, 335.88], ["met5", 3876.0, 335.88],
-  ["met5", 4.0, 435.88], ["met5", 3876.0, 435.88], ["met5", 4.0, 535.88], ["met5", 3876.0, 535.88],
-  ["met5", 4.0, 635.88], ["met5", 3876.0, 635.88], ["met5", 4.0, 735.88], ["met5", 3876.0, 735.88],
-  ["met5", 4.0, 835.88], ["met5", 3876.0, 835.88], ["met5", 4.0, 935.88], ["met5", 3876.0, 935.88],
-  ["met5", 4.0, 1035.88], ["met5", 3876.0, 1035.88], ["met5", 4.0, 1135.88], ["met5", 3876.0, 1135.88],
-  ["met5", 4.0, 1235.88], ["met5", 3876.0, 1235.88], ["met5", 4.0, 1335.88], ["met5", 3876.0, 1335.88],
-  ["met5", 4.0, 1435.88], ["met5", 3876.0, 1435.88], ["met5", 4.0, 1535.88], ["met5", 3876.0, 1535.88],
+  ["met5", 4.0, 35.88], ["met5", 3840.0, 35.88], ["met5", 4.0, 135.88], ["met5", 3840.0, 135.88],
+  ["met5", 4.0, 235.88], ["met5", 3840.0, 235.88], ["met5", 4.0, 335.88], ["met5", 3840.0, 335.88],
+  ["met5", 4.0, 435.88], ["met5", 3840.0, 435.88], ["met5", 4.0, 535.88], ["met5", 3840.0, 535.88],
+  ["met5", 4.0, 635.88], ["met5", 3840.0, 635.88], ["met5", 4.0, 735.88], ["met5", 3840.0, 735.88],
+  ["met5", 4.0, 835.88], ["met5", 3840.0, 835.88], ["met5", 4.0, 935.88], ["met5", 3840.0, 935.88],
+  ["met5", 4.0, 1035.88], ["met5", 3840.0, 1035.88], ["met5", 4.0, 1135.88], ["met5", 3840.0, 1135.88],
+  ["met5", 4.0, 1235.88], ["met5", 3840.0, 1235.88], ["met5", 4.0, 1335.88], ["met5", 3840.0, 1335.88],
+  ["met5", 4.0, 1435.88], ["met5", 3840.0, 1435.88],
 ]
-
-# Port budgets that the specification leaves to the block. Scan control
-# inputs are static in functional mode, and shift mode keeps the functional
-# budgets of the other ports at the slower shift clock.
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_*", "pix_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["in_*"]
-modes = ["shift"]
-input_ns = [0.0, 5.5]
-
-[[timing.port]]
-name = ["out_*"]
-modes = ["shift"]
-output_ns = [0.0, 6.1]
-load_ff = 30.0
-
-[[timing.port]]
-name = ["reg_*"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]

@@ -8,32 +8,42 @@ median wherever a detector sees aliasing. It is one flat sky130hd block with
 eight `sky130_sram_2kbyte_1rw1r_32x512_8` line buffers, built for a 79 MHz
 pixel clock and a 20 MHz register port.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/eldorado_bac_routed.png)
 
 ## Status
 
-The RTL, the testbench and the flow through detailed placement are in place,
-and the block is not signed off. The figures below come from commit 7359e60 and
-later commits of the same RTL. The clock tree and routing stages are written
-and being brought up; no whole `signoff run` has finished yet, and the 82 MHz
-timing ECO has not started.
+The block is not signed off. The RTL, the testbench and the flow through
+detailed placement pass their checks in CI. The clock tree, routing and GDS
+stages have made a first final database, and the first whole `signoff run` on
+it (runs/final_signoff.rst) leaves antenna, electrical, slack, clocks, ir,
+routing and lvs open, each listed in `signoff/pending`; drc had not reported
+when this README was written. The figures come from commit 7359e60 and later
+commits of the same RTL; the final database is that of the placement of the
+flow as committed, before the last changes to the routing stages.
 
 Closed:
 
-- `signoff run signoff/eldorado_bac.toml --only lock,design,bench,coverage,mutants`
-  passes: ten bench runs, 99.3% of lines and 99.1% of branches, 30 of 30 drawn
-  mutants and 19 of 20 in control logic caught.
+- `signoff run --only lock,design,bench,coverage,mutants` passes: ten bench
+  runs, 99.3% of lines and 99.1% of branches, 30 of 30 drawn mutants and 19 of
+  20 in control logic caught.
 - `signoff run --early` on the placed database passes lock, constrained,
   exceptions, sdc and placement.
+- In the whole run, size, structure, equiv, rtl, crossings, gatesim, grid,
+  placement, macros, constrained, exceptions, sdc, corners, parasitics and
+  power pass, and functional setup and hold pass at every corner.
 - The project's own checks pass: `tests/fourstate.sh`, `tests/gate_activity.sh`,
   `tests/scan_shift.sh` and `make check-floorplan`, each also shown failing on
   its bad input.
 
 Open:
 
-- Clock tree, routing, GDS and the whole sign-off run (timing at both corners
-  with parasitics, power, IR drop, DRC and LVS).
-- The 82 MHz ECO and the hand-off views (LEF, Liberty, SPEF).
+- Routing: 316 router markers and 12 shorts on four line-buffer nets routed
+  across two macros, which also give the lvs faults.
+- Antennas on ten long SRAM address nets, slew on 1,209 pins at the slow
+  corner, clock-pin slew at the lockup latch, and hold and removal in the
+  shift mode, which the flow does not repair yet.
+- IR drop was not judged: the sources named the first die's east edge.
+- RTL freeze, the 82 MHz ECO and the hand-off views (LEF, Liberty, SPEF).
 - The cell count is 25,371 against the plan's 36,000 with `TAPS = 9`, the
   largest tap count (see the specification's Size section).
 - One mutant in control logic survives: a read-port select of one SRAM stuck
@@ -52,9 +62,10 @@ Open:
 | utilization | 46% | 46.0% | `make check-floorplan` |
 | aspect ratio | 2.5:1, long east-west | 3,844 x 1,537.6 um (2.500) | `make check-floorplan` |
 | setup, 79 MHz, ss 1.60 V 100 C | no negative slack | +2.772 ns placed, ideal clocks | `make place`, runs/synthesis_and_placement.rst |
-| setup and hold with parasitics, both corners | no negative slack | not measured yet | |
-| static IR drop | 2.5% per rail | 0.94% derived, not measured | specification, Power grid |
-| DRC and LVS | clean | not run yet | |
+| setup and hold with parasitics, func | no negative slack | setup +1.597 ns ss, hold +0.008 ns ff | whole run, runs/final_signoff.rst |
+| hold and removal, shift | no negative slack | hold -0.902 ns ss, open | whole run, signoff/pending |
+| static IR drop | 2.5% per rail | 0.94% derived; not judged yet | specification, Power grid |
+| routing, DRC and LVS | clean | 316 router markers, 12 shorts; LVS fails at two macros; DRC not reported | whole run, signoff/pending |
 | 82 MHz after ECO | no negative slack | not started | |
 
 ## Repository
