@@ -120,3 +120,35 @@ sources.VSS = [
   ["met5", 4.0, 1235.88], ["met5", 3840.0, 1235.88], ["met5", 4.0, 1335.88], ["met5", 3840.0, 1335.88],
   ["met5", 4.0, 1435.88], ["met5", 3840.0, 1435.88],
 ]
+
+# Port budgets that the specification leaves to the block. Scan control
+# inputs are static in functional mode, and shift mode keeps the functional
+# budgets of the other ports at the slower shift clock.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_*", "pix_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 6.1]
+load_ff = 30.0
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
