@@ -119,7 +119,7 @@ picture: $(BUILD)/3_3_detail_place.odb
 	$(call run_stage,picture,picture)
 
 # Floorplan and scan targets, and the check's own failing case, which must
-# fail on each of the five targets that it breaks
+# fail on each of the six targets that it breaks
 check-floorplan: $(BUILD)/3_3_detail_place.odb
 	CHECK_DB=$(BUILD)/3_3_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	@mkdir -p $(BUILD)/tests
@@ -127,7 +127,7 @@ check-floorplan: $(BUILD)/3_3_detail_place.odb
 	@if CHECK_DB=$(BUILD)/tests/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl >$(BUILD)/tests/bad_floorplan.log 2>&1; then \
 	  echo "check-floorplan: the bad floorplan passed"; exit 1; fi
 	@grep "^FAIL" $(BUILD)/tests/bad_floorplan.log
-	@for item in macros keepouts pins scan layers; do \
+	@for item in macros keepouts pins scan layers rails; do \
 	  grep -q "^FAIL $$item:" $(BUILD)/tests/bad_floorplan.log || { echo "check-floorplan: $$item was not caught"; exit 1; }; done
 	@echo "check-floorplan: the bad floorplan failed on every broken target"
 

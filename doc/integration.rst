@@ -68,6 +68,8 @@ Test
 ----
 
 ``scan_mode`` and ``scan_en`` must be 0 in functional use. In shift mode drive
-both clocks with one 25 MHz waveform, and hold ``scan_mode`` at 1. The eight
+both clocks with one 25 MHz waveform, hold ``scan_mode`` at 1, and hold
+``pix_rst_n`` and ``cfg_rst_n`` high for the whole shift: the shift mode's
+timing has no recovery or removal check on either reset. The eight
 chains run from ``scan_in[i]`` to ``scan_out[i]`` and are balanced to within one
 flop.

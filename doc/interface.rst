@@ -36,7 +36,8 @@ port           dir   width  clock   use
 ``scan_out``   out   8      both    scan chain outputs
 ============== ===== ====== ======= ===================================================
 
-In functional use ``scan_en`` and ``scan_mode`` are held at 0.
+In functional use ``scan_en`` and ``scan_mode`` are held at 0. While scan
+chains shift, ``scan_mode`` and ``scan_en`` are 1 and both resets are held high.
 
 Register port
 -------------

@@ -13,12 +13,18 @@ $(STAMPS)/cts: $(STAMPS)/detail_place flow/cts.tcl $(BACKEND_TCL) FORCE
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts $(BUILD)/3_3_detail_place.odb
 	$(call run_stage,4_1_cts,cts)
 
-cts: $(BUILD)/4_1_cts.odb
+# Hold repair in the scan shift mode
+$(STAMPS)/shift_hold: $(STAMPS)/cts flow/shift_hold.tcl flow/eldorado_bac_shift.sdc FORCE
+	$(stamp)
+$(BUILD)/4_2_shift_hold.odb: $(STAMPS)/shift_hold $(BUILD)/4_1_cts.odb
+	$(call run_stage,4_2_shift_hold,shift_hold)
+
+cts: $(BUILD)/4_2_shift_hold.odb
 
 # Global and detailed routing
-$(STAMPS)/global_route: $(STAMPS)/cts flow/global_route.tcl FORCE
+$(STAMPS)/global_route: $(STAMPS)/shift_hold flow/global_route.tcl flow/gaps.tcl FORCE
 	$(stamp)
-$(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route $(BUILD)/4_1_cts.odb
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route $(BUILD)/4_2_shift_hold.odb
 	$(call run_stage,5_1_global_route,global_route)
 
 $(STAMPS)/detail_route: $(STAMPS)/global_route flow/detail_route.tcl FORCE
@@ -26,12 +32,18 @@ $(STAMPS)/detail_route: $(STAMPS)/global_route flow/detail_route.tcl FORCE
 $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route $(BUILD)/5_1_global_route.odb
 	$(call run_stage,5_2_detail_route,detail_route)
 
-route: $(BUILD)/5_2_detail_route.odb
+# Repair on the extracted routed database, and route what changed
+$(STAMPS)/eco: $(STAMPS)/detail_route flow/eco.tcl flow/extract.tcl flow/extract_spef.tcl flow/gaps.tcl FORCE
+	$(stamp)
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/5_2_detail_route.odb
+	$(call run_stage,5_3_eco,eco)
+
+route: $(BUILD)/5_3_eco.odb
 
 # Fill, final database, DEF, netlist and parasitics
-$(STAMPS)/finish: $(STAMPS)/detail_route flow/finish.tcl FORCE
+$(STAMPS)/finish: $(STAMPS)/eco flow/finish.tcl flow/extract.tcl FORCE
 	$(stamp)
-$(BUILD)/6_final.odb: $(STAMPS)/finish $(BUILD)/5_2_detail_route.odb
+$(BUILD)/6_final.odb: $(STAMPS)/finish $(BUILD)/5_3_eco.odb
 	$(call run_stage,6_final,finish)
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 

@@ -18,9 +18,9 @@ proc read_libraries {} {
   }
 }
 
-# Read the functional constraints with the scan controls free, and stop
-# on any name that matches nothing
-proc read_constraints {} {
+# Read the functional constraints with the scan controls free, or the
+# constraints of another mode, and stop on any name that matches nothing
+proc read_constraints {{sdc flow/eldorado_bac.sdc}} {
   if {[info commands ::sta::sta_warn_unchecked] eq ""} {
     rename ::sta::sta_warn ::sta::sta_warn_unchecked
     proc ::sta::sta_warn {id message} {
@@ -32,7 +32,7 @@ proc read_constraints {} {
   }
   set ::constraint_misses {}
   set ::flow_scan_free 1
-  read_sdc flow/eldorado_bac.sdc
+  read_sdc $sdc
   if {[llength $::constraint_misses]} {
     utl::error FLW 1 "the SDC names objects that do not exist: [join $::constraint_misses {; }]"
   }

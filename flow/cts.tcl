@@ -6,6 +6,26 @@ open_stage 3_3_detail_place
 set_repair_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Find a place for a cell of the given master just outside the macro edge
+# nearest to a macro pin, gap um away from the edge
+proc beside_pin {iterm master gap} {
+  set macro_box [[$iterm getInst] getBBox]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gap [ord::microns_to_dbu $gap]
+  set distances [dict create \
+    west [expr {$x - [$macro_box xMin]}] east [expr {[$macro_box xMax] - $x}] \
+    south [expr {$y - [$macro_box yMin]}] north [expr {[$macro_box yMax] - $y}]]
+  switch [lindex [lsort -stride 2 -index 1 -integer $distances] 0] {
+    west { set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}] }
+    east { set x [expr {[$macro_box xMax] + $gap}] }
+    south { set y [expr {[$macro_box yMin] - $gap - [$master getHeight]}] }
+    north { set y [expr {[$macro_box yMax] + $gap}] }
+  }
+  return [list $x $y]
+}
+
 # Put each SRAM port's clock gate beside the macro's clock pin, one size
 # up. The pins of the write port face the gaps between macros and those
 # of the read port face the channel, and a gate left by its enable logic
@@ -15,7 +35,6 @@ set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set moved_gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
-  set macro_box [$inst getBBox]
   foreach pin_name {clk0 clk1} {
     set iterm [$inst findITerm $pin_name]
     set gate ""
@@ -25,38 +44,66 @@ foreach inst [$block getInsts] {
     if {$gate eq "" || ![string match *sdlclkp* [[$gate getMaster] getName]]} {
       utl::error FLW 70 "[$inst getName]/$pin_name is not driven by a clock gate"
     }
-    set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set gap [ord::microns_to_dbu 3.0]
-    set width [$gate_master getWidth]
-    set distances [dict create \
-      west [expr {$x - [$macro_box xMin]}] east [expr {[$macro_box xMax] - $x}] \
-      south [expr {$y - [$macro_box yMin]}] north [expr {[$macro_box yMax] - $y}]]
-    set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
-    switch $side {
-      west { set x [expr {[$macro_box xMin] - $gap - $width}] }
-      east { set x [expr {[$macro_box xMax] + $gap}] }
-      south { set y [expr {[$macro_box yMin] - $gap - [$gate_master getHeight]}] }
-      north { set y [expr {[$macro_box yMax] + $gap}] }
-    }
     $gate swapMaster $gate_master
-    $gate setLocation $x $y
+    $gate setLocation {*}[beside_pin $iterm $gate_master 3.0]
     $gate setPlacementStatus PLACED
     incr moved_gates
   }
 }
 puts "cts: $moved_gates SRAM clock gates moved beside their pins"
+
+# Give every other SRAM input that logic drives a buffer of its own beside
+# the pin. The write data, write mask and most address pins lie on the
+# macro edges that face the die edge or the gaps, up to 330 um of wire from
+# the logic in the channel. Driven across that wire, the address pins
+# reached 0.79 ns of slew at the slow corner, and met3 wires of up to
+# 490 um into their 0.06 um2 gates broke the antenna rule 2.5 times over.
+# The nets from the buffers to the pins are held as they are.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set pin_buffers 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name in {clk0 clk1}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [string match *conb* [[$driver getMaster] getName]]} continue
+    if {![regexp {g_macro\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+      utl::error FLW 72 "cannot tell the index of SRAM [$inst getName]"
+    }
+    set label "sram${index}_[string map {[ _ ] {}} $pin_name]"
+    set buffer [odb::dbInst_create $block $buffer_master ${label}_pin_buffer]
+    set pin_net [odb::dbNet_create $block ${label}_pin]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    $buffer setLocation {*}[beside_pin $iterm $buffer_master 2.0]
+    $buffer setPlacementStatus PLACED
+    $pin_net setDoNotTouch 1
+    incr pin_buffers
+  }
+}
+puts "cts: $pin_buffers SRAM input pins buffered beside the macro"
 detailed_placement
 
 # Build both trees. Leaves are clustered and levels balanced, so that the
 # clock-gated branches meet the free ones. The trees get no non-default
 # rule, because later repair and global routing stopped on one (ODB-0445,
-# GRT-0183).
+# GRT-0183). Buffers stand at most 250 um apart along the trunks: on the
+# first tree a level-two buffer of the configuration tree drove 566 fF of
+# trunk, with 0.84 ns of slew at the slow corner.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
-  -balance_levels -repair_clock_nets -apply_ndr none
+  -distance_between_buffers 250 -obstruction_aware \
+  -repair_clock_nets -apply_ndr none
 
 # Time the propagated tree. Reading the SDC again puts each port budget
 # against the mean arrival of the clock's registers.
@@ -76,8 +123,10 @@ report_port_skew 4_1_cts_skew
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners
-repair_design
+# Repair setup and hold at both corners. Slew and capacitance are
+# repaired with 20% to spare, since sign-off extracts the slow corner with
+# the kit's maximum wire parasitics, above the flow's estimates.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
 
 # Legalize the repair

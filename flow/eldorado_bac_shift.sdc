@@ -19,6 +19,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Both resets are held released for the whole shift, as the scan protocol
+# in the interface specification states, so no reset pin switches while
+# the chains shift and no recovery or removal check applies.
+set_case_analysis 1 [get_ports {pix_rst_n cfg_rst_n}]
+
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {pix_clk cfg_clk}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]

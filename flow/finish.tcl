@@ -2,8 +2,9 @@
 
 source flow/common.tcl
 source flow/stage_reports.tcl
+source flow/extract.tcl
 set ::clock_tree_built 1
-open_stage 5_2_detail_route
+open_stage 5_3_eco
 
 # Fill the empty sites. Fill cells hold no metal above li1, so the routed
 # wires stay as they are.
@@ -21,14 +22,9 @@ write_def $flow_dir/6_final.def
 write_verilog $flow_dir/6_final.v
 puts "finish: wrote $flow_dir/6_final.def and $flow_dir/6_final.v"
 
-# Extract the routed wires with the kit's nominal rules and time both
-# corners on them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/6_final.spef
-}
+# Extract the routed wires with the kit's maximum and minimum rules and
+# time both corners on them
+extract_corners 6_final
 report_port_skew 6_final
 report_corner_timing 6_final
 report_design_area

@@ -11,6 +11,12 @@ add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# Cut the rows at the macros, so that the met1 rails, which follow the
+# rows, stop at each macro's edge. Drawn from the uncut rows, 306 rails
+# crossed the SRAMs, where the kit's rules found 89,118 met1 spacing faults
+# against the macros' own met1.
+cut_rows
+
 # Cell rails on met1, met4 stripes, and met5 straps across the whole die.
 # A met5 strap fed from both ends drops its current times its resistance
 # over 8: 4 um straps at a 100 um pitch keep the 44 mA estimate near 15 mV
@@ -58,6 +64,23 @@ foreach name {VDD VSS} type {POWER GROUND} {
     utl::error FLW 30 "no met5 strap of $name reaches the die edge"
   }
   puts "grid: $name has $ends supply pins on the west and east edges"
+}
+
+# Stop on any met1 rail that crosses a macro
+set met1 [[ord::get_db_tech] findLayer met1]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getBBox]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $met1} continue
+        if {[$wire xMax] > [$macro xMin] && [$wire xMin] < [$macro xMax] && [$wire yMax] > [$macro yMin] && [$wire yMin] < [$macro yMax]} {
+          utl::error FLW 31 "a met1 rail of $name crosses [$inst getName]"
+        }
+      }
+    }
+  }
 }
 
 # Check every supply pin and that each net is one piece

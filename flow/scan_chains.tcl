@@ -150,7 +150,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $scan_input connect [[$previous findITerm Q] getNet]
     } else {
       # Hold the bit for half a cycle where the chain changes clock, with
-      # a latch open while the earlier flop's clock is low.
+      # a latch open while the earlier flop's clock is low. The latch sits
+      # beside the earlier flop, whose clock it shares: placed at the later
+      # flop, it hung 2.2 mm from its clock buffer, with 0.92 ns of slew at
+      # its gate pin.
       set name scan_lockup_$chain
       set latch [odb::dbInst_create $block $lockup_master $name]
       [$latch findITerm D] connect [[$previous findITerm Q] getNet]
@@ -158,7 +161,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set net [odb::dbNet_create $block ${name}_q]
       [$latch findITerm Q] connect $net
       $scan_input connect $net
-      lassign [$inst getLocation] x y
+      lassign [$previous getLocation] x y
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
       incr lockups

@@ -185,5 +185,26 @@ foreach net [$block getNets] {
 }
 result layers [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lsort -unique [lrange $problems 0 9]] {; }] : "signals on met1 to met4, supplies on met1, met4 and met5"}]
 
+# Cell rails: no met1 supply wire crosses a macro, whose own met1 lies
+# beneath
+set crossed {}
+set met1 [$tech findLayer met1]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getBBox]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $met1} continue
+        if {[$wire xMax] > [$macro xMin] && [$wire xMin] < [$macro xMax] && [$wire yMax] > [$macro yMin] && [$wire yMin] < [$macro yMax]} {
+          lappend crossed "[$net getName] over [$inst getName]"
+        }
+      }
+    }
+  }
+}
+result rails [expr {![llength $crossed]}] [expr {[llength $crossed] ? "[llength $crossed] met1 rails cross macros: [join [lsort -unique [lrange $crossed 0 4]] {; }]" : "no met1 rail crosses a macro"}]
+
 puts "check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]

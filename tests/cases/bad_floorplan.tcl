@@ -30,5 +30,16 @@ puts "bad_floorplan: plain flop [$flop getName] added"
 $block setMaxRoutingLayer [[$tech findLayer met5] getRoutingLevel]
 puts "bad_floorplan: signal routing opened to met5"
 
+# Draw a met1 rail of VDD across the first south macro
+foreach inst [$block getInsts] {
+  if {[string match "*g_macro*0*line_sram/macro" [$inst getName]]} {
+    set macro [$inst getBBox]
+    set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+    set y [expr {([$macro yMin] + [$macro yMax]) / 2}]
+    odb::dbSBox_create $swire [$tech findLayer met1] [expr {[$macro xMin] - 1000}] $y [expr {[$macro xMax] + 1000}] [expr {$y + 480}] FOLLOWPIN
+    puts "bad_floorplan: a met1 rail drawn across [$inst getName]"
+  }
+}
+
 file mkdir [file dirname $::env(BAD_DB)]
 write_db $::env(BAD_DB)
