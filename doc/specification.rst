@@ -362,6 +362,13 @@ which is about 630 um tall. Each macro's top edge sits 0.8 um above a multiple
 of 6.9 um, where the routing grid reaches every pin. Soft blockages keep logic
 out of the gaps between macros.
 
+The write port's data, mask and low address pins lie on each macro's edge
+away from the channel, and the rest of its pins on the edges facing the gaps.
+Each SRAM input that logic drives has a buffer of its own beside its pin, and
+each clock pin its clock gate. A net between the channel and the strip beyond
+a macro row gets a buffer in the gap nearest its pins in the strip, and global
+routing gives the macro interiors no capacity, so no signal crosses a macro.
+
 Pixel input and ``pix_clk``, ``pix_rst_n`` are on the west edge, the pixel
 output on the east edge, and the register port, ``cfg_clk``, ``cfg_rst_n``
 and the scan pins on the south edge. The input registers sit at the west end
@@ -374,7 +381,8 @@ Power grid
 
 The grid has met4 vertical stripes (1.6 um at a 54.4 um pitch) and met5
 horizontal straps over the whole core, which cross the macros and join each
-macro's met4 ring. The supply pins are the met5 strap ends on the west and
+macro's met4 ring. The met1 cell rails follow the rows, which are cut at the
+macros, so no rail crosses a macro. The supply pins are the met5 strap ends on the west and
 east edges.
 
 The static drop limit is 2.5% of 1.60 V, 40 mV per rail, and the straps are

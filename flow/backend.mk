@@ -27,23 +27,29 @@ $(STAMPS)/global_route: $(STAMPS)/shift_hold flow/global_route.tcl flow/gaps.tcl
 $(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route $(BUILD)/4_2_shift_hold.odb
 	$(call run_stage,5_1_global_route,global_route)
 
-$(STAMPS)/detail_route: $(STAMPS)/global_route flow/detail_route.tcl FORCE
+$(STAMPS)/detail_route: $(STAMPS)/global_route flow/detail_route.tcl flow/route_edits.tcl FORCE
 	$(stamp)
 $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route $(BUILD)/5_1_global_route.odb
 	$(call run_stage,5_2_detail_route,detail_route)
 
-# Repair on the extracted routed database, and route what changed
-$(STAMPS)/eco: $(STAMPS)/detail_route flow/eco.tcl flow/extract.tcl flow/extract_spef.tcl flow/gaps.tcl FORCE
+route: $(BUILD)/5_2_detail_route.odb
+
+# Repair on the extracted routed database, and route what changed. Not in
+# the path to the final database: on the routed database of 00:10 its
+# detailed route stopped twice on pins without access points and then
+# stayed above 42,000 violations (runs/routed_repair.rst).
+$(STAMPS)/eco: $(STAMPS)/detail_route flow/eco.tcl flow/extract.tcl flow/extract_spef.tcl flow/gaps.tcl flow/route_edits.tcl flow/route_retry.tcl FORCE
 	$(stamp)
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/5_2_detail_route.odb
 	$(call run_stage,5_3_eco,eco)
 
-route: $(BUILD)/5_3_eco.odb
+.PHONY: eco
+eco: $(BUILD)/5_3_eco.odb
 
 # Fill, final database, DEF, netlist and parasitics
-$(STAMPS)/finish: $(STAMPS)/eco flow/finish.tcl flow/extract.tcl FORCE
+$(STAMPS)/finish: $(STAMPS)/detail_route flow/finish.tcl flow/extract.tcl FORCE
 	$(stamp)
-$(BUILD)/6_final.odb: $(STAMPS)/finish $(BUILD)/5_3_eco.odb
+$(BUILD)/6_final.odb: $(STAMPS)/finish $(BUILD)/5_2_detail_route.odb
 	$(call run_stage,6_final,finish)
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 

@@ -2,13 +2,14 @@
 
 source flow/common.tcl
 source flow/stage_reports.tcl
+source flow/route_edits.tcl
 set ::clock_tree_built 1
 open_stage 5_1_global_route
 
 # Route on met1 to met4, the layers that open_stage sets. Rounds are capped
-# at 30: with the macros closed to the global routes the violations should
-# be gone well before, and a route that still has some then is stopped and
-# judged at sign-off rather than left to run.
+# at 30: with no route over a macro the violations should be gone well
+# before, and a route that still has some then is stopped and judged at
+# sign-off rather than left to run.
 set route_options [list -output_drc $reports_dir/5_2_detail_route.drc.rpt -verbose 1]
 detailed_route {*}$route_options -droute_end_iter 30
 
@@ -17,7 +18,7 @@ detailed_route {*}$route_options -droute_end_iter 30
 for {set round 1} {$round <= 3} {incr round} {
   if {![check_antennas -report_file $reports_dir/5_2_detail_route.antenna.rpt]} break
   puts "route: antenna repair, round $round"
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  repair_routed_antennas -iterations 1 -ratio_margin 10
   detailed_route {*}$route_options -droute_end_iter 10
 }
 

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/stage_reports.tcl
 source flow/extract.tcl
 set ::clock_tree_built 1
-open_stage 5_3_eco
+open_stage 5_2_detail_route
 
 # Fill the empty sites. Fill cells hold no metal above li1, so the routed
 # wires stay as they are.
