@@ -157,7 +157,7 @@ own-checks: $(BUILD)/3_3_detail_place.odb
 # project's own checks on the final database
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/eldorado_bac.toml --out build/signoff_full -j 8
+	signoff run signoff/eldorado_bac.toml --record --out build/signoff_full -j 8
 	tests/fourstate.sh
 	tests/gate_activity.sh
 	tests/scan_shift.sh $(BUILD)/6_final.odb

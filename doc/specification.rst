@@ -376,6 +376,29 @@ of the channel, the read-capture registers at each macro's read port, the
 window and the datapath in the channel's eastern part, and the output
 registers by the east edge. Signals use met1 to met4.
 
+RTL freeze and outline
+----------------------
+
+The RTL in ``rtl/`` is frozen as it stands at commit e2f586b, unchanged
+since commit cf684cb. A later change to it needs a reason from a report, a
+review row or a failing test, named in its commit message.
+
+The routed database of the run of 00:10 (runs/final_signoff.rst) holds
+2,731,264 um2 of standard cells, taps and macros, 47.1% of the present core
+(3,823.76 x 1,515.84 um). The outline that puts that area at 46% in a 2.5:1
+rectangle, long east-west, with the same core margins and a whole number of
+rows, is:
+
+============================== =====================
+item                           value
+============================== =====================
+die                            3,896.4 x 1,558.56 um
+die area                       6,072,773 um2 (6.073 mm2)
+core                           3,876.16 x 1,536.8 um (565 rows)
+core area                      5,956,883 um2
+utilization at the routed area 45.85%
+============================== =====================
+
 Power grid
 ----------
 

@@ -38,6 +38,18 @@ Changes for the next run:
 - ``flow/gaps.tcl`` gives each net between the channel and a strip a buffer
   in the gap nearest its strip pins, before global routing and after each
   repair. On the global route of this round it placed 188 such buffers, and
-  no route guide was left over a macro interior.
+  no route guide was left over a macro interior (15 um in from its edges).
+
+In the next run (placement of 23:19, runs/final_signoff.rst) the grid
+stage's check found no rail over a macro, the global route placed 190 gap
+feeds and left no guide over a macro interior, detailed routing ended at 0
+violations, and sign-off's routing and lvs checks passed.
+
+That run also showed a fault of the gap feeds: a tie cell beside a macro's
+outer edge counts as a driver in the strip, so 96 of the 190 feeds buffer a
+tied SRAM input, among them ``din0[28]`` to ``din0[31]`` of each macro. Such
+a pin was fed from a gap through a buf_4 and about 300 um of wire, with 11
+antenna diodes on the net, and saw up to 0.78 ns of slew. ``flow/gaps.tcl`` now leaves nets driven by a tie cell and macro pins
+alone; that change has not been run yet.
 - ``flow/cts.tcl`` gives each SRAM input that logic drives a buffer beside
   its pin (352 pins).

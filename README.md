@@ -12,14 +12,12 @@ pixel clock and a 20 MHz register port.
 
 ## Status
 
-The block is not signed off. The RTL, the testbench and the flow through
-detailed placement pass their checks in CI. The clock tree, routing and GDS
-stages have made a first final database, and the first whole `signoff run` on
-it (runs/final_signoff.rst) leaves antenna, electrical, slack, clocks, ir,
-routing and lvs open, each listed in `signoff/pending`; drc had not reported
-when this README was written. The figures come from commit 7359e60 and later
-commits of the same RTL; the final database is that of the placement of the
-flow as committed, before the last changes to the routing stages.
+The block is not signed off. The RTL is frozen (specification, RTL freeze
+and outline). The figures below come from commit e2f586b: the flow as
+committed there, from the placement of 23:19 to the final database of 00:38,
+and the whole run `signoff run signoff/eldorado_bac.toml --record` on it
+(runs/final_signoff.rst). Every miss of that run is listed in
+`signoff/pending` with its figure and cause.
 
 Closed:
 
@@ -28,27 +26,42 @@ Closed:
   20 in control logic caught.
 - `signoff run --early` on the placed database passes lock, constrained,
   exceptions, sdc and placement.
-- In the whole run, size, structure, equiv, rtl, crossings, gatesim, grid,
-  placement, macros, constrained, exceptions, sdc, corners, parasitics and
-  power pass, and functional setup and hold pass at every corner.
+- In the whole run 22 checks pass: drc, lvs, routing (no marker, no short),
+  antenna, ir, grid, macros, placement, parasitics, gatesim, size, structure,
+  equiv, rtl, crossings, corners, power, sdc, constrained, exceptions, bench,
+  coverage, mutants and goals; setup passes at every corner (+1.210 ns at ss).
 - The project's own checks pass: `tests/fourstate.sh`, `tests/gate_activity.sh`,
-  `tests/scan_shift.sh` and `make check-floorplan`, each also shown failing on
-  its bad input.
+  `tests/scan_shift.sh` and `make check-floorplan` (now with a rails target),
+  each also shown failing on its bad input.
 
 Open:
 
-- Routing: 316 router markers and 12 shorts on four line-buffer nets routed
-  across two macros, which also give the lvs faults.
-- Antennas on ten long SRAM address nets, slew on 1,209 pins at the slow
-  corner, clock-pin slew at the lockup latch, and hold and removal in the
-  shift mode, which the flow does not repair yet.
-- IR drop was not judged: the sources named the first die's east edge.
-- RTL freeze, the 82 MHz ECO and the hand-off views (LEF, Liberty, SPEF).
+- Hold: 10 endpoints miss by up to 0.063 ns at ff and 3 at tt, in both
+  modes, all scan links from lane 0's first median stage to line-buffer
+  registers on another gated branch.
+- Clocks: three port registers of the pixel clock lie beyond 0.5 ns of its
+  mean at ss (`out_valid` 0.687 ns after it, two median registers on scan
+  ports 0.63 ns before it), and 15 clock pins have more than 150 ps of
+  slew at tt (330 ps at `out_sof`, which the port-skew repair hung on a
+  clock trunk).
+- Slew: 411 pins over 0.5 ns at ss and 14 at tt (electrical). Most lie on
+  96 tied SRAM inputs that this run's gap feeds buffered through a gap, with
+  their antenna diodes; `flow/gaps.tcl` leaves tied nets alone since the run,
+  and that change has not been run. The routed repair stage that was to mend
+  the rest (`make eco`) does not converge yet (runs/routed_repair.rst).
+- The whole run's verdict was SIGNOFF FAIL: slack, clocks and electrical
+  fail on the misses above, and routing, antenna, ir, lvs and slack also
+  named pending rows of the first run that nothing failed any more. Those
+  rows are removed, and each remaining miss is a row of `signoff/pending`.
+- The 82 MHz ECO and the hand-off views (LEF, Liberty, SPEF).
 - The cell count is 25,371 against the plan's 36,000 with `TAPS = 9`, the
   largest tap count (see the specification's Size section).
 - One mutant in control logic survives: a read-port select of one SRAM stuck
   on, which no port shows; `tests/gate_activity.sh` catches it.
 - Row intervals over 65,535 cycles (design review C-2) are not simulated.
+- The shift-mode hold repair adds 2,395 delay cells on crossing paths, since
+  the pixel tree's insertion delay exceeds the configuration tree's by about
+  2 ns at ss; balancing the two trees would need far fewer.
 
 ## Targets and results
 
@@ -59,13 +72,15 @@ Open:
 | line and branch coverage | 90% | 99.3% and 99.1% | signoff coverage check |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants check |
 | cells | about 36,000 | 25,371 after synthesis | `make synth` |
-| utilization | 46% | 46.0% | `make check-floorplan` |
+| utilization | 46% | 46.0% placed, 47.1% routed | `make check-floorplan`; `6_final` log (`report_design_area`) |
 | aspect ratio | 2.5:1, long east-west | 3,844 x 1,537.6 um (2.500) | `make check-floorplan` |
-| setup, 79 MHz, ss 1.60 V 100 C | no negative slack | +2.772 ns placed, ideal clocks | `make place`, runs/synthesis_and_placement.rst |
-| setup and hold with parasitics, func | no negative slack | setup +1.597 ns ss, hold +0.008 ns ff | whole run, runs/final_signoff.rst |
-| hold and removal, shift | no negative slack | hold -0.902 ns ss, open | whole run, signoff/pending |
-| static IR drop | 2.5% per rail | 0.94% derived; not judged yet | specification, Power grid |
-| routing, DRC and LVS | clean | 316 router markers, 12 shorts; LVS fails at two macros; DRC not reported | whole run, signoff/pending |
+| outline for 46% of the routed area | 2.5:1 | 3,896.4 x 1,558.56 um, 6.073 mm2 | specification, RTL freeze and outline |
+| setup, 79 MHz, ss 1.60 V 100 C | no negative slack | +2.772 ns placed; +1.210 ns routed | `make place`; whole run |
+| hold, func and shift | no negative slack | -0.063 ns ff, 10 endpoints | whole run, signoff/pending |
+| port registers against the mean | 0.5 ns at ss | 0.687 ns, 3 of 67 | whole run, signoff/pending |
+| clock-pin slew at tt | 150 ps | 330 ps, 15 of 4,260 pins | whole run, signoff/pending |
+| static IR drop | 2.5% per rail | passes, 30 feed points a rail | whole run |
+| routing, DRC and LVS | clean | routing, DRC and LVS clean (SRAMs as black boxes; density not checked) | whole run |
 | 82 MHz after ECO | no negative slack | not started | |
 
 ## Repository
@@ -96,10 +111,14 @@ before the first build, for example
 |---|---|
 | `make ci` | the test command: RTL checks, flow through placement and the placement checks |
 | `make synth`, `make floorplan`, `make place` | ORFS synthesis, then the project's stages through detailed placement |
-| `make cts`, `make route`, `make finish` | clock tree, routing, fill and the final database and GDS |
-| `make signoff` | every stage from a clean checkout and the whole sign-off run |
-| `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, scan and layers |
+| `make cts`, `make route`, `make finish`, `make gds` | clock tree with shift-mode hold repair, routing, fill, the final database and the GDS |
+| `make eco` | repair on the extracted routed database (not converging yet, not in the path to the final database) |
+| `make signoff` | every stage from a clean checkout, the whole sign-off run and the own checks on the final database |
+| `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, scan, layers and cell rails |
 | `tests/fourstate.sh`, `tests/gate_activity.sh`, `tests/scan_shift.sh` | the project's own checks |
 
-The test command is `make ci`. From a clean checkout it takes about 35
-minutes on 8 threads, most of it in global placement.
+The test command is `make ci`. From a clean checkout of commit e2f586b,
+with an empty HOME, `.ci/run` passed in 53 minutes on 8 threads beside a
+whole sign-off run (about 35 on an idle machine), most of it in global
+placement. `make signoff` writes `runs/signoff.csv`, the figures that the
+sign-off check `record` holds later runs to.
