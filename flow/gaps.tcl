@@ -80,13 +80,16 @@ proc feed_through_gaps {stage} {
         dict lappend groups $region $iterm
       }
     }
+    # Constants keep their tie cell beside the pin, and macro pins keep
+    # the buffers beside them
     if {$driver eq "" || [$net isDoNotTouch]} continue
+    if {[[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
     set strips [lsearch -all -inline -regexp [dict keys $groups] {^(south|north)$}]
     if {$driver_region in {south north}} {
       # A driver in a strip feeds the loads outside its strip from the gap
       set far {}
       dict for {region loads} $groups {
-        if {$region ne $driver_region && $region ni {gap open}} { lappend far {*}$loads }
+        if {$region ne $driver_region && $region ni {gap open macro}} { lappend far {*}$loads }
       }
       if {![llength $far]} continue
       set feeds [list [list $driver_region $far [pin_box_x $driver]]]
