@@ -24,10 +24,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d standard cells, %.0f um2" $cells $cell_area]
 
-# Size the die at 2.5 to 1, long east-west, so that the placed cells, taps
-# and macros fill 46% of the core
-set die_width 3844.0
-set die_height 1537.6
+# Use the outline frozen with the RTL: 2.5 to 1, long east-west, sized so
+# that the routed cells, taps and macros fill 46% of the core
+set die_width 3896.4
+set die_height 1558.56
 set core_margin_x 10.12
 set core_margin_y 10.88
 initialize_floorplan -site unithd \

@@ -27,9 +27,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
-# Utilization: cells, taps and macros over the core, within 2 points of 46%
+# Utilization: cells, taps and macros over the core, within 1 point of 46%
 set target 46.0
-set tolerance 2.0
+set tolerance 1.0
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -41,5 +41,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Add two line-buffer macros' worth of area
+foreach index {0 1} {
+  odb::dbInst_create $block [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8] bad_extra_sram_$index
+}
+puts "bad_floorplan: two unplaced SRAMs added"
+
+# Make the die square
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [$die xMax]]
+puts "bad_floorplan: die made square"
+
 file mkdir [file dirname $::env(BAD_DB)]
 write_db $::env(BAD_DB)
