@@ -58,7 +58,8 @@
       "+test=malformed",
       "+test=height",
       "+test=handshake",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=long_interval"
     ],
     "timescale": "1ns/1ps"
   },

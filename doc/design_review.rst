@@ -81,7 +81,7 @@ C-1   With a row period of 3,000 cycles, a frame   high     Cancellation counts 
       frame's second virtual pass standing, which           frame.
       then read overwritten rows and overlapped
       the following frame's first pass.
-C-2   A row interval over 65,535 cycles wrapped    medium   The interval counter saturates, and the      not covered
+C-2   A row interval over 65,535 cycles wrapped    medium   The interval counter saturates, and the      ``long_interval``
       the row-period counter and started a virtual          specification states the outcome.
       pass inside a real one.
 C-3   ``in_sof`` inside a row matched both         medium   ``LINE_OVERLAP`` takes precedence; the       ``malformed``

@@ -270,6 +270,16 @@ column and port 0 by the half of the delayed write column. At each change of
 half, and across a row boundary with little blanking, both halves run for the
 write lag.
 
+Port 1 of a macro is selected (``csb1`` low) in the S2 cycle of every word of
+a pass that lies in the macro's half, and in no other cycle. The S2 cycle of
+word ``k`` is the cycle after word ``k``'s cycle of the pass, which for a real
+pass is the cycle in which input word ``k`` is at the pins. Every real pass and
+the first virtual pass read all four row slots. The second virtual pass leaves
+out the slot that the next row is written to, because that slot holds row
+``H-4``, which its window does not use. Port 0 of the macro of a row's slot is
+selected (``csb0`` low) one cycle after the S2 cycle of each of the row's words
+in its half.
+
 The macros' read data leaves after the falling edge (about 0.4 to 0.5 ns in
 their typical-only Liberty) and is registered by the next rising edge, right at
 the read port, because ``dout1`` may drive only 27.6 fF. All slacks on these
@@ -329,29 +339,29 @@ standard cells.
 Size
 ----
 
-With ``TAPS = 9``, ORFS synthesis gives 25,371 cells (25,363 standard cells
-and the eight SRAMs), against the plan's estimate of about 36,000. Nine is the
-largest tap count, so ``TAPS`` stays at 9. No cell is added to reach a size.
-The count depends on the synthesis settings: the stock settings gave 21,499
-cells, and an empty adder map with ``-noabc`` gave 45,148 for less than a
-nanosecond of gain on a pipeline with 4.5 ns of slack. After placement the
-block holds 32,989 standard cells, scan flops and repair buffers included, and
-46,619 tap cells.
+The planned size is about 25,400 cells with ``TAPS = 9``, from the first
+synthesis, and the sign-off ceiling is 51,000 cells, twice that. ORFS
+synthesis gives 25,371 cells (25,363 standard cells and the eight SRAMs).
+Nine is the largest tap count, so ``TAPS`` stays at 9, and no cell is added
+to reach a size. The count depends on the synthesis settings: the stock
+settings gave 21,499 cells, and an empty adder map with ``-noabc`` gave 45,148
+for less than a nanosecond of gain on a pipeline with 4.5 ns of slack. Scan
+flops, the clock tree, repair buffers and tap cells are added in layout.
 
 Floorplan
 ---------
 
-The die is 3,844 x 1,537.6 um, a 2.5:1 rectangle long east-west, with the
+The die is 3,896.4 x 1,558.56 um, a 2.5:1 rectangle long east-west, with the
 core 10.12 um in from the sides and 10.88 um from the top and bottom. The
-outline was recomputed from the placed area so that standard cells, taps and
-macros fill 46% of the core:
+outline is the one frozen with the RTL (see RTL freeze and outline), in which
+standard cells, taps and macros fill 46% of the core:
 
 ============================== ==============
 item                           area (mm2)
 ============================== ==============
 eight SRAMs (683.10 x 416.54)  2.276
-standard cells and taps        0.39
-core                           5.80
+standard cells and taps        0.455
+core                           5.957
 ============================== ==============
 
 The macros stand in two rows of four along the south and north core edges, 40
