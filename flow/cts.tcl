@@ -105,6 +105,12 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -distance_between_buffers 250 -obstruction_aware \
   -repair_clock_nets -apply_ndr none
 
+# Buffer the long wires from the clock pins to the tree roots. The pixel
+# clock's pin on the west edge drove 1,700 um of wire to the root of the
+# macro tree, with 0.6 ns of slew at the slow corner.
+repair_clock_nets -max_wire_length 600
+detailed_placement
+
 # Time the propagated tree. Reading the SDC again puts each port budget
 # against the mean arrival of the clock's registers.
 set ::clock_tree_built 1
@@ -114,7 +120,8 @@ report_port_skew 4_1_cts_tree
 report_stage_timing 4_1_cts_tree
 
 # Keep the registers at ports within 70% of the port-skew limit of the
-# mean arrival at the slow corner. The gated branches' arrivals spread over
+# mean arrival at the slow corner, each late one on a leaf buffer of its own
+# from a higher tree level rather than on the trunk itself. The gated branches' arrivals spread over
 # 1.8 ns, and the scan chains begin and end on registers anywhere in them.
 repair_port_skew 0.7
 report_port_skew 4_1_cts_skew

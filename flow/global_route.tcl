@@ -54,9 +54,11 @@ feed_through_gaps grt_design
 detailed_placement
 global_route -end_incremental {*}$route_options -congestion_report_file $reports_dir/5_1_global_route.repair_design.rpt
 
-# Repair setup and hold at both corners
+# Repair setup and hold at both corners. Hold gets 0.1 ns to spare: on the
+# first routed database the extracted fast corner took up to 0.11 ns more
+# from scan links than this estimate did.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1 -repair_tns 100 -verbose
 global_route -start_incremental
 feed_through_gaps grt_timing
 detailed_placement

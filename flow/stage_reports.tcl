@@ -60,9 +60,10 @@ proc report_port_skew {name} {
   close $report
 }
 
-# Bring port registers nearer the mean. A late register moves up to the
-# input of its leaf buffer, or its gate does where nothing lies between,
-# and an early one gets a small buffer of its own on its clock pin.
+# Bring port registers nearer the mean. A late register, or the clock gate
+# in front of it, gets a leaf buffer of its own, driven from the tree level
+# whose arrival plus one buffer comes nearest the mean, and placed by the
+# registers it drives. An early one gets a small buffer on its clock pin.
 proc clock_driver {iterm} {
   foreach other [[$iterm getNet] getITerms] {
     if {[$other isOutputSignal]} { return [$other getInst] }
@@ -70,20 +71,18 @@ proc clock_driver {iterm} {
   return ""
 }
 
-# Tell whether two instances lie within 300 um of each other, so that a
-# clock pin moved up its tree never hangs on a long trunk
-proc near {first second} {
-  lassign [$first getLocation] x0 y0
-  lassign [$second getLocation] x1 y1
-  return [expr {abs($x1 - $x0) + abs($y1 - $y0) < [ord::microns_to_dbu 300.0]}]
+proc slow_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
 set port_skew_buffers 0
 proc repair_port_skew {share} {
+  set block [ord::get_db_block]
+  set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set leaf_delay 0.35
   for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
-    set gates_moved {}
-    set moved 0
+    set groups {}
     set delayed 0
     foreach entry [port_register_offsets] {
       lassign $entry pin clock offsets
@@ -92,35 +91,102 @@ proc repair_port_skew {share} {
       if {abs($off) <= $target} continue
       set iterm [sta::sta_to_db_pin $pin]
       set inst [$iterm getInst]
-      if {$off > 0} {
-        set driver [clock_driver $iterm]
-        if {$driver ne "" && [string match *sdlclkp* [[$driver getMaster] getName]]} {
-          # A register right behind its gate moves up with the whole branch
-          if {[dict exists $gates_moved [$driver getName]]} continue
-          dict set gates_moved [$driver getName] 1
-          set iterm [$driver findITerm CLK]
-          set pin [get_pins "[$driver getName]/CLK"]
-          set driver [clock_driver $iterm]
-        }
-        if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} continue
-        set upstream [[$driver findITerm A] getNet]
-        set source [clock_driver [$driver findITerm A]]
-        if {$source eq "" || ![near $source [$iterm getInst]]} continue
-        disconnect_pin [get_nets -of_objects $pin] $pin
-        connect_pin [$upstream getName] $pin
-        incr moved
-      } else {
+      if {$off < 0} {
         lassign [$inst getLocation] x y
         set index [incr ::port_skew_buffers]
-        estimate_parasitics -placement
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins $pin \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
           -buffer_name port_skew_delay_$index -net_name port_skew_clock_$index
         incr delayed
+        continue
+      }
+
+      # List the tree above the register, and move the register's clock pin,
+      # or that of the nearest clock gate above it, so that it keeps its gate
+      set arrival_now [slow_arrival [sta::get_full_name $pin]]
+      set mean [expr {$arrival_now - $off}]
+      set tree {}
+      set sink_index -1
+      set node_pin $iterm
+      while 1 {
+        set driver [clock_driver $node_pin]
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match *sdlclkp* $master]} {
+          set input CLK
+          if {$sink_index < 0} { set sink_index [llength $tree] }
+        } elseif {[string match *clkbuf* $master]} {
+          set input A
+        } else {
+          break
+        }
+        lappend tree [list $driver $input]
+        set node_pin [$driver findITerm $input]
+      }
+      set below 0.0
+      if {$sink_index >= 0} {
+        lassign [lindex $tree $sink_index] gate input
+        set iterm [$gate findITerm CLK]
+        set below [expr {$arrival_now - [slow_arrival "[$gate getName]/CLK"]}]
+      }
+
+      # Tap the level whose arrival plus a leaf buffer comes nearest the mean
+      set best_net ""
+      set best_error [expr {abs($off)}]
+      for {set level [expr {$sink_index + 2}]} {$level < [llength $tree]} {incr level} {
+        lassign [lindex $tree $level] source input
+        if {![string match *clkbuf* [[$source getMaster] getName]]} continue
+        set arrival [expr {[slow_arrival "[$source getName]/X"] + $leaf_delay + $below}]
+        if {abs($arrival - $mean) < $best_error} {
+          set best_error [expr {abs($arrival - $mean)}]
+          set best_net [[$source findITerm X] getNet]
+        }
+        if {$arrival < $mean} break
+      }
+      if {$best_net eq ""} continue
+      dict lappend groups [$best_net getName] $iterm
+    }
+
+    # Give each group of sinks within 200 um of each other one leaf buffer
+    set added 0
+    dict for {net_name sinks} $groups {
+      set sinks [lsort -unique $sinks]
+      while {[llength $sinks]} {
+        set first [lindex $sinks 0]
+        lassign [[$first getInst] getLocation] x0 y0
+        set near {}
+        set rest {}
+        foreach sink $sinks {
+          lassign [[$sink getInst] getLocation] x y
+          if {abs($x - $x0) + abs($y - $y0) < [ord::microns_to_dbu 200.0]} {
+            lappend near $sink
+          } else {
+            lappend rest $sink
+          }
+        }
+        set sinks $rest
+        set index [incr ::port_skew_buffers]
+        set buffer [odb::dbInst_create $block $leaf_master port_skew_leaf_$index]
+        set leaf_net [odb::dbNet_create $block port_skew_leaf_clock_$index]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect [$block findNet $net_name]
+        [$buffer findITerm X] connect $leaf_net
+        set x_sum 0
+        set y_sum 0
+        foreach sink $near {
+          lassign [[$sink getInst] getLocation] x y
+          incr x_sum $x
+          incr y_sum $y
+          $sink disconnect
+          $sink connect $leaf_net
+        }
+        $buffer setLocation [expr {$x_sum / [llength $near]}] [expr {$y_sum / [llength $near]}]
+        $buffer setPlacementStatus PLACED
+        incr added
       }
     }
-    puts "port skew: round $round moved $moved registers up their tree and delayed $delayed"
-    if {$moved + $delayed == 0} break
+    puts "port skew: round $round gave late registers $added leaf buffers and delayed $delayed early ones"
+    if {$added + $delayed == 0} break
   }
 }
 
