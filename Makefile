@@ -118,31 +118,39 @@ picture: export QT_QPA_PLATFORM := offscreen
 picture: $(BUILD)/3_3_detail_place.odb
 	$(call run_stage,picture,picture)
 
-# Floorplan and scan targets, and the check's own failing case, which must
-# fail on each of the six targets that it breaks
-check-floorplan: $(BUILD)/3_3_detail_place.odb
-	CHECK_DB=$(BUILD)/3_3_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# Floorplan and scan targets on the placed database with its clock tree and
+# repairs, which is what routing starts from, and the check's own failing
+# case, which must fail on each of the eight targets that it breaks
+PLACED := $(BUILD)/4_2_shift_hold.odb
+check-floorplan: $(PLACED)
+	CHECK_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
 	@mkdir -p $(BUILD)/tests
-	CHECK_DB=$(BUILD)/3_3_detail_place.odb BAD_DB=$(BUILD)/tests/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl
+	CHECK_DB=$(PLACED) BAD_DB=$(BUILD)/tests/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl
 	@if CHECK_DB=$(BUILD)/tests/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl >$(BUILD)/tests/bad_floorplan.log 2>&1; then \
 	  echo "check-floorplan: the bad floorplan passed"; exit 1; fi
 	@grep "^FAIL" $(BUILD)/tests/bad_floorplan.log
-	@for item in macros keepouts pins scan layers rails; do \
+	@for item in utilization aspect macros keepouts pins scan layers rails; do \
 	  grep -q "^FAIL $$item:" $(BUILD)/tests/bad_floorplan.log || { echo "check-floorplan: $$item was not caught"; exit 1; }; done
 	@echo "check-floorplan: the bad floorplan failed on every broken target"
+
+# The same targets on the final database
+.PHONY: check-floorplan-final
+check-floorplan-final: $(BUILD)/6_final.odb
+	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Sign-off of constraints and taps on the placed database
 early: $(BUILD)/3_3_detail_place.odb
 	signoff run signoff/eldorado_bac.toml --early $(BUILD)/3_3_detail_place.odb
 
 include flow/backend.mk
+include flow/handoff.mk
 
-# Continuous integration: RTL checks, the flow through detailed placement,
+# Continuous integration: RTL checks, the flow through the clock tree,
 # the early sign-off run and the project's own checks
 .PHONY: ci own-checks
 ci:
 	signoff run signoff/eldorado_bac.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory own-checks
@@ -158,6 +166,7 @@ own-checks: $(BUILD)/3_3_detail_place.odb
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/eldorado_bac.toml --record --out build/signoff_full -j 8
+	$(MAKE) --no-print-directory check-floorplan-final
 	tests/fourstate.sh
 	tests/gate_activity.sh
 	tests/scan_shift.sh $(BUILD)/6_final.odb

@@ -25,6 +25,15 @@ lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = ["linebuf/g_macro*.line_sram/macro/addr0*", "linebuf/g_macro*.line_sram/macro/addr1*", "linebuf/g_macro*.line_sram/macro/wmask0*"]
 reason = "The SRAM's typical-only Liberty limits addr0, addr1 and wmask0 to a 40 ps transition, which no sky130hd buffer meets at the slow corner. The SDC holds these pins to the block's 0.5 ns limit instead."
 
+# Second bench: the main bench with a checker bound to each SRAM, which
+# compares its read and write selects with the reference model's pass and
+# row schedule. No port shows a read select that is asserted too often.
+[[extra_bench]]
+top = "eldorado_bac_tb"
+files = ["tb/bac_model.sv", "tb/bac_sram_check.sv", "tb/eldorado_bac_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=height +sram_checks", "+test=scan_mode +sram_checks"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -101,24 +110,24 @@ reason = "Scan chain 0 ends on a staging register of the configuration clock, ch
 
 [power]
 sources.VDD = [
-  ["met5", 4.0, 85.88], ["met5", 3840.0, 85.88], ["met5", 4.0, 185.88], ["met5", 3840.0, 185.88],
-  ["met5", 4.0, 285.88], ["met5", 3840.0, 285.88], ["met5", 4.0, 385.88], ["met5", 3840.0, 385.88],
-  ["met5", 4.0, 485.88], ["met5", 3840.0, 485.88], ["met5", 4.0, 585.88], ["met5", 3840.0, 585.88],
-  ["met5", 4.0, 685.88], ["met5", 3840.0, 685.88], ["met5", 4.0, 785.88], ["met5", 3840.0, 785.88],
-  ["met5", 4.0, 885.88], ["met5", 3840.0, 885.88], ["met5", 4.0, 985.88], ["met5", 3840.0, 985.88],
-  ["met5", 4.0, 1085.88], ["met5", 3840.0, 1085.88], ["met5", 4.0, 1185.88], ["met5", 3840.0, 1185.88],
-  ["met5", 4.0, 1285.88], ["met5", 3840.0, 1285.88], ["met5", 4.0, 1385.88], ["met5", 3840.0, 1385.88],
-  ["met5", 4.0, 1485.88], ["met5", 3840.0, 1485.88],
+  ["met5", 4.0, 85.88], ["met5", 3892.4, 85.88], ["met5", 4.0, 185.88], ["met5", 3892.4, 185.88],
+  ["met5", 4.0, 285.88], ["met5", 3892.4, 285.88], ["met5", 4.0, 385.88], ["met5", 3892.4, 385.88],
+  ["met5", 4.0, 485.88], ["met5", 3892.4, 485.88], ["met5", 4.0, 585.88], ["met5", 3892.4, 585.88],
+  ["met5", 4.0, 685.88], ["met5", 3892.4, 685.88], ["met5", 4.0, 785.88], ["met5", 3892.4, 785.88],
+  ["met5", 4.0, 885.88], ["met5", 3892.4, 885.88], ["met5", 4.0, 985.88], ["met5", 3892.4, 985.88],
+  ["met5", 4.0, 1085.88], ["met5", 3892.4, 1085.88], ["met5", 4.0, 1185.88], ["met5", 3892.4, 1185.88],
+  ["met5", 4.0, 1285.88], ["met5", 3892.4, 1285.88], ["met5", 4.0, 1385.88], ["met5", 3892.4, 1385.88],
+  ["met5", 4.0, 1485.88], ["met5", 3892.4, 1485.88],
 ]
 sources.VSS = [
-  ["met5", 4.0, 35.88], ["met5", 3840.0, 35.88], ["met5", 4.0, 135.88], ["met5", 3840.0, 135.88],
-  ["met5", 4.0, 235.88], ["met5", 3840.0, 235.88], ["met5", 4.0, 335.88], ["met5", 3840.0, 335.88],
-  ["met5", 4.0, 435.88], ["met5", 3840.0, 435.88], ["met5", 4.0, 535.88], ["met5", 3840.0, 535.88],
-  ["met5", 4.0, 635.88], ["met5", 3840.0, 635.88], ["met5", 4.0, 735.88], ["met5", 3840.0, 735.88],
-  ["met5", 4.0, 835.88], ["met5", 3840.0, 835.88], ["met5", 4.0, 935.88], ["met5", 3840.0, 935.88],
-  ["met5", 4.0, 1035.88], ["met5", 3840.0, 1035.88], ["met5", 4.0, 1135.88], ["met5", 3840.0, 1135.88],
-  ["met5", 4.0, 1235.88], ["met5", 3840.0, 1235.88], ["met5", 4.0, 1335.88], ["met5", 3840.0, 1335.88],
-  ["met5", 4.0, 1435.88], ["met5", 3840.0, 1435.88],
+  ["met5", 4.0, 35.88], ["met5", 3892.4, 35.88], ["met5", 4.0, 135.88], ["met5", 3892.4, 135.88],
+  ["met5", 4.0, 235.88], ["met5", 3892.4, 235.88], ["met5", 4.0, 335.88], ["met5", 3892.4, 335.88],
+  ["met5", 4.0, 435.88], ["met5", 3892.4, 435.88], ["met5", 4.0, 535.88], ["met5", 3892.4, 535.88],
+  ["met5", 4.0, 635.88], ["met5", 3892.4, 635.88], ["met5", 4.0, 735.88], ["met5", 3892.4, 735.88],
+  ["met5", 4.0, 835.88], ["met5", 3892.4, 835.88], ["met5", 4.0, 935.88], ["met5", 3892.4, 935.88],
+  ["met5", 4.0, 1035.88], ["met5", 3892.4, 1035.88], ["met5", 4.0, 1135.88], ["met5", 3892.4, 1135.88],
+  ["met5", 4.0, 1235.88], ["met5", 3892.4, 1235.88], ["met5", 4.0, 1335.88], ["met5", 3892.4, 1335.88],
+  ["met5", 4.0, 1435.88], ["met5", 3892.4, 1435.88], ["met5", 4.0, 1535.88], ["met5", 3892.4, 1535.88],
 ]
 
 # Port budgets that the specification leaves to the block. Scan control
