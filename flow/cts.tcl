@@ -26,6 +26,37 @@ proc beside_pin {iterm master gap} {
   return [list $x $y]
 }
 
+# Move a cell below or above a macro pin off any met4 supply stripe that
+# ends between the cell and the macro edge. The core grid's stripes stop
+# 2.6 um short of the macros, and where one ended under a met4 pin the
+# router could not reach that pin from its buffer without breaking the
+# spacing to the stripe end.
+proc clear_of_stripes {iterm master location} {
+  lassign $location x y
+  set macro_box [[$iterm getInst] getBBox]
+  set pin_box [$iterm getBBox]
+  if {[$pin_box yMin] != [$macro_box yMin] && [$pin_box yMax] != [$macro_box yMax]} {
+    return $location
+  }
+  set met4 [[ord::get_db_tech] findLayer met4]
+  set clearance [ord::microns_to_dbu 1.5]
+  set low [expr {min($y, [$pin_box yMin])}]
+  set high [expr {max($y + [$master getHeight], [$pin_box yMax])}]
+  foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $met4} continue
+        if {[$wire yMax] < $low - $clearance || [$wire yMin] > $high + $clearance} continue
+        set west [expr {min($x, [$pin_box xMin])}]
+        set east [expr {max($x + [$master getWidth], [$pin_box xMax])}]
+        if {$east + $clearance < [$wire xMin] || $west - $clearance > [$wire xMax]} continue
+        set x [expr {[$wire xMin] - $clearance - [$master getWidth] - ([$pin_box xMax] - [$pin_box xMin])}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
 # Put each SRAM port's clock gate beside the macro's clock pin, one size
 # up. The pins of the write port face the gaps between macros and those
 # of the read port face the channel, and a gate left by its enable logic
@@ -84,7 +115,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     $iterm connect $pin_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $pin_net
-    $buffer setLocation {*}[beside_pin $iterm $buffer_master 2.0]
+    $buffer setLocation {*}[clear_of_stripes $iterm $buffer_master [beside_pin $iterm $buffer_master 2.0]]
     $buffer setPlacementStatus PLACED
     $pin_net setDoNotTouch 1
     incr pin_buffers

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 result utilization [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.1f%% of the core (target %.0f%% within %.0f points)" $utilization $target $tolerance]
+  [format "%.1f%% of the core (target %.0f%% within %.1f points)" $utilization $target $tolerance]
 # Give the die of 2.5 to 1, with the same core margins, that makes 46%
 set core_needed [expr {$used / ($target / 100.0)}]
 set margin_x [microns [expr {([$die dx] - [$core dx]) / 2}]]
