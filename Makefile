@@ -161,11 +161,12 @@ own-checks: $(BUILD)/3_3_detail_place.odb
 	tests/gate_activity.sh
 	tests/scan_shift.sh $(BUILD)/3_3_detail_place.odb
 
-# Every stage from a clean checkout, the whole sign-off run and the
-# project's own checks on the final database
+# Every stage from a clean checkout, the whole sign-off runs of the base and
+# the 82 MHz databases, and the project's own checks on the final database
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/eldorado_bac.toml --record --out build/signoff_full -j 8
+	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory check-floorplan-final
 	tests/fourstate.sh
 	tests/gate_activity.sh

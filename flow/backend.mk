@@ -34,22 +34,43 @@ $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route $(BUILD)/5_1_global_route.
 
 route: $(BUILD)/5_2_detail_route.odb
 
-# Repair on the extracted routed database, and route what changed. Not in
-# the path to the final database: on the routed database of 00:10 its
-# detailed route stopped twice on pins without access points and then
-# stayed above 42,000 violations (runs/routed_repair.rst).
-$(STAMPS)/eco: $(STAMPS)/detail_route flow/eco.tcl flow/extract.tcl flow/extract_spef.tcl flow/gaps.tcl flow/route_edits.tcl flow/route_retry.tcl FORCE
+# Fill the routed database
+$(STAMPS)/fill: $(STAMPS)/detail_route flow/finish.tcl flow/extract.tcl FORCE
 	$(stamp)
-$(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/5_2_detail_route.odb
-	$(call run_stage,5_3_eco,eco)
+$(BUILD)/6_1_fill.odb: export FINISH_INPUT := 5_2_detail_route
+$(BUILD)/6_1_fill.odb: export FINISH_OUTPUT := 6_1_fill
+$(BUILD)/6_1_fill.odb: $(STAMPS)/fill $(BUILD)/5_2_detail_route.odb
+	$(call run_stage,6_1_fill,finish)
+
+# Parasitics of the filled database as sign-off extracts them
+$(BUILD)/signoff_parasitics/parasitics/ss_100C_1v60.spef: $(BUILD)/6_1_fill.odb signoff/eldorado_bac.toml
+	signoff run signoff/eldorado_bac.toml --only parasitics -D stage=6_1_fill --out $(BUILD)/signoff_parasitics -j 3
+
+# Repair round on the routed and filled database, with the parasitics that
+# sign-off extracted from it, routing only what changed. The settings can
+# be given on make's command line or in a settings file (ECO_SETTINGS), so
+# the later timing rounds run the same scripts with their own SDC.
+ECO_INPUT ?= $(BUILD)/6_1_fill.odb
+ECO_PARASITICS ?= $(BUILD)/signoff_parasitics/parasitics
+ECO_TCL := flow/eco.tcl flow/eco_settings.tcl flow/eco_session.tcl flow/eco_repair.tcl flow/eco_shift.tcl \
+  flow/eco_route.tcl flow/eco_figures.tcl flow/clock_repair.tcl flow/extract_spef.tcl flow/route_edits.tcl flow/route_retry.tcl
+$(STAMPS)/eco: $(STAMPS)/fill $(ECO_TCL) $(BACKEND_TCL) flow/eldorado_bac.sdc flow/eldorado_bac_shift.sdc FORCE
+	$(stamp)
+$(BUILD)/6_2_eco.odb: export ECO_INPUT := $(ECO_INPUT)
+$(BUILD)/6_2_eco.odb: export ECO_PARASITICS := $(ECO_PARASITICS)
+$(BUILD)/6_2_eco.odb: export ECO_OUTPUT := $(BUILD)/6_2_eco
+$(BUILD)/6_2_eco.odb: $(STAMPS)/eco $(ECO_INPUT) $(ECO_PARASITICS)/ss_100C_1v60.spef
+	$(call run_stage,6_2_eco,eco)
 
 .PHONY: eco
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/6_2_eco.odb
 
-# Fill, final database, DEF, netlist and parasitics
-$(STAMPS)/finish: $(STAMPS)/detail_route flow/finish.tcl flow/extract.tcl FORCE
+# Final database, DEF, netlist and parasitics
+$(STAMPS)/finish: $(STAMPS)/eco flow/finish.tcl flow/extract.tcl FORCE
 	$(stamp)
-$(BUILD)/6_final.odb: $(STAMPS)/finish $(BUILD)/5_2_detail_route.odb
+$(BUILD)/6_final.odb: export FINISH_INPUT := 6_2_eco
+$(BUILD)/6_final.odb: export FINISH_OUTPUT := 6_final
+$(BUILD)/6_final.odb: $(STAMPS)/finish $(BUILD)/6_2_eco.odb
 	$(call run_stage,6_final,finish)
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 

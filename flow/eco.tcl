@@ -1,66 +1,68 @@
-# Eldorado-BAC repair on the routed database
-#
-# Takes the routed wires' parasitics, extracted in a session of its own
-# with the kit's maximum rules for the slow corner and its minimum rules
-# for the fast one, as sign-off does, repairs slew, capacitance, setup and
-# hold on them, and routes only what changed.
+# Eldorado-BAC repair round on the routed database
 
-source flow/common.tcl
-source flow/stage_reports.tcl
-source flow/extract.tcl
-source flow/gaps.tcl
-source flow/route_edits.tcl
-source flow/route_retry.tcl
-set ::clock_tree_built 1
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_detail_route"}]
-set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
-open_stage $eco_input
-set_repair_cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set block [ord::get_db_block]
-exec env STAGE=$eco_input openroad -no_init -exit -threads 8 flow/extract_spef.tcl >@ stdout 2>@ stderr
-read_corners $eco_input
-report_corner_timing ${eco_output}_before
+source flow/eco_settings.tcl
+file mkdir $eco_reports
+set figures $eco_reports/$eco_name.figures
+file delete $figures
+set round_start [clock seconds]
+puts "eco: round $eco_name on $eco_input with $eco_sdc, parasitics from $eco_parasitics"
 
-set before [net_pins]
-set masters [placed_masters]
-
-# Repair on the extracted wires. Cells that kept their master stay where
-# they are, so that only new and resized cells move in legalization.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
-feed_through_gaps eco
-set held [hold_cells $masters]
-# Tie cells need a site of space on each side, which diodes placed beside
-# them in detailed routing can take, so they are free to move
-foreach inst $held {
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { $inst setPlacementStatus PLACED }
+# Run one session of the round in an openroad of its own, with settings
+# added to the environment, and give back its exit code
+proc run_session {script {settings {}}} {
+  global eco_threads
+  set start [clock seconds]
+  set command [list openroad -no_init -exit -threads $eco_threads $script]
+  if {[dict size $settings]} {
+    set command [list env {*}[lmap {name value} $settings {string cat $name = $value}] {*}$command]
+  }
+  set code 0
+  if {[catch {exec {*}$command >@ stdout 2>@ stderr} message options]} {
+    lassign [dict get $options -errorcode] kind - status
+    if {$kind ne "CHILDSTATUS"} { error $message }
+    set code $status
+  }
+  puts "eco: $script ended with code $code after [expr {[clock seconds] - $start}] s"
+  return $code
 }
-detailed_placement
-release_cells $held
-check_placement -verbose
 
-# Route again every net whose pins changed or moved, with antennas
-# repaired on the new global routes and again on the detailed ones
-puts "eco: wires of [drop_changed_wires $before] nets dropped"
-global_route -end_incremental -allow_congestion
-repair_routed_antennas -iterations 3 -ratio_margin 30 -allow_congestion
-set route_options [list -output_drc $reports_dir/$eco_output.drc.rpt -verbose 1]
-detailed_route_again {*}$route_options -droute_end_iter 20
-for {set round 1} {$round <= 2} {incr round} {
-  if {![check_antennas -report_file $reports_dir/$eco_output.antenna.rpt]} break
-  puts "eco: antenna repair, round $round"
-  repair_routed_antennas -iterations 1 -ratio_margin 10
-  detailed_route_again {*}$route_options -droute_end_iter 10
+proc run_required {script {settings {}}} {
+  if {[run_session $script $settings]} {
+    error "eco: $script failed"
+  }
 }
-puts "eco: [detailed_route_num_drvs] violations after detailed routing"
-check_antennas -report_file $reports_dir/$eco_output.antenna.rpt
-check_supplies
 
-save_stage $eco_output
+# Measure the input in the shift mode; the functional repair measures
+# the functional mode itself
+run_required flow/eco_figures.tcl [list ECO_FIGURES_INPUT $eco_input ECO_FIGURES_MODE shift ECO_FIGURES_LABEL before]
 
-# Time the result on fresh extraction
-extract_corners $eco_output
-report_port_skew $eco_output
-report_corner_timing $eco_output
+# Repair in the functional mode, then hold in the shift mode
+run_required flow/eco_repair.tcl
+run_required flow/eco_shift.tcl
+
+# Route, starting again on a fresh database after each stop on pins
+# without access points
+for {set attempt 1} {1} {incr attempt} {
+  set code [run_session flow/eco_route.tcl]
+  if {$code == 0} break
+  if {$code != 3 || $attempt == $eco_route_attempts} {
+    error "eco: detailed routing failed in attempt $attempt"
+  }
+  puts "eco: detailed routing starts again"
+}
+
+# Extract the result and measure both modes on it
+run_required flow/extract_spef.tcl
+set extracted [list ECO_PARASITICS ${eco_output}_parasitics]
+run_required flow/eco_figures.tcl [list {*}$extracted ECO_FIGURES_MODE functional]
+run_required flow/eco_figures.tcl [list {*}$extracted ECO_FIGURES_MODE shift]
+
+# Print the round's figures
+set channel [open $figures]
+set lines [split [string trim [read $channel]] "\n"]
+close $channel
+puts "eco: figures of $eco_name"
+foreach line $lines {
+  puts "  [join $line { }]"
+}
+puts "eco: round took [expr {[clock seconds] - $round_start}] s"

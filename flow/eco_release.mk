@@ -18,6 +18,19 @@ $(ECO)/eldorado_bac_82.sdc: $(ECO_BASE_SDC) eco/eldorado_bac_82_sdc.patch
 
 eco-sdc: $(ECO)/eldorado_bac_82.sdc
 
+# ECO database. The base's final database meets the 82 MHz constraints at
+# every corner, so it is taken as it stands and no round is run
+# (runs/eco_82.rst). A round would run flow/eco.tcl on this copy with
+# ECO_SDC set to the 82 MHz constraints.
+$(ECO_DB): $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sign-off of the ECO database against the same limits
+.PHONY: signoff-eco
+signoff-eco: $(ECO)/eldorado_bac_82.gds $(ECO)/eldorado_bac_82.sdc
+	signoff run signoff/eldorado_bac_eco.toml --record --out build/signoff_eco -j 8
+
 # DEF and GDS of the ECO database, streamed as the base's. KLayout finds
 # the LEFs that the technology file names relative to the DEF's folder,
 # so that file is written beside the DEF.

@@ -63,14 +63,18 @@ set_input_delay {*}$config_clock -min 0.0 [get_ports {reg_req reg_we reg_addr[*]
 set_output_delay {*}$config_clock -max 20.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$config_clock -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Scan flops take their scan input and clock gates stay open while scan_en
-# and scan_mode are high, so no functional D or GATE input is sampled in
-# shift. Between the two clocks, which share one tester waveform here, those
-# inputs get no hold check. Scan inputs and the lockup latches keep theirs.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*"]
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
-set functional_inputs [concat \
-  [get_pins -of_objects $scan_flops -filter "name == D"] \
-  [get_pins -of_objects $clock_gates -filter "name == GATE"]]
-set_false_path -hold -from [get_clocks pix_clk] -through $functional_inputs -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -through $functional_inputs -to [get_clocks pix_clk]
+# Scan flops take their scan input while scan_en is high, so no functional
+# D input is sampled in shift. Between the two clocks, which share one
+# tester waveform here, those inputs get no hold check. Scan inputs and the
+# lockup latches keep theirs.
+proc functional_inputs {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    if {[string match *dlxtn* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+set_false_path -hold -from [get_clocks pix_clk] -to [functional_inputs cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [functional_inputs pix_clk]

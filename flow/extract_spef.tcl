@@ -1,12 +1,18 @@
-# Eldorado-BAC extraction of a routed stage, in a session of its own
-#
-# Extraction reorders each net's wires in the database, and a later
-# detailed route in the same session then reads some of them as bent
-# (DRT-1010). So a stage that routes again takes its parasitics from files
-# that this script writes: $flow_dir/$STAGE.slow.spef and .fast.spef.
+# Eldorado-BAC extraction of the routed repair, in a session of its own
 
-source flow/common.tcl
-source flow/extract.tcl
-read_libraries
-read_db $flow_dir/$::env(STAGE).odb
-extract_corners $::env(STAGE)
+source flow/eco_session.tcl
+set start [clock seconds]
+eco_read_libraries
+read_db $eco_output.odb
+
+# Extract with the kit's maximum rules for the slow corner and its minimum
+# rules for the fast one, into SPEF named as the input's
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set folder ${eco_output}_parasitics
+file mkdir $folder
+define_process_corner -ext_model_index 0 X
+foreach {corner name} $eco_spef_corners {
+  extract_parasitics -ext_model_file $rules.[dict get {slow max fast min} $corner].calibre
+  write_spef $folder/$name.spef
+}
+puts "eco: extracted $eco_output.odb into $folder in [expr {[clock seconds] - $start}] s"

@@ -1,40 +1,47 @@
-Repair on the routed database: stopped
-======================================
+Repair on the routed database
+=============================
 
-``flow/eco.tcl`` (``make eco``) opens the routed database, takes the
-parasitics that ``flow/extract_spef.tcl`` extracts in a session of its own
-with the kit's maximum and minimum rules, repairs slew, setup and hold,
-drops the wires of each net whose pins changed, and routes again.
+``make eco`` runs one repair round (``flow/eco.tcl``) on the filled routed
+database, with the parasitics that sign-off extracted from it
+(``signoff run --only parasitics -D stage=6_1_fill``). Each step runs in an
+openroad session of its own: the functional repair (slew and capacitance,
+setup, then hold), the shift-mode hold repair, and the route. Cells that
+keep their master stay locked through legalization, only nets whose pins
+changed or moved lose their wires, and the route is incremental, with
+antenna repair and fill after it. Where detailed routing stops on a pin
+without an access point (DRT-1231), the round drops those nets' wires too
+and routes again.
 
-Extraction had to leave the session: in the first trial, on the routed
-database of 18:52, ``extract_parasitics`` reordered the wires in the
-database, and the detailed route that followed stopped at once on 68 wires
-that it read as bent (DRT-1010). With the extraction in its own session
-and the wires of resized cells dropped too, the same trial routed to 0
-violations in six rounds, then stopped in its antenna repair, whose
-legalization moved 1,980 cells under routed wires (DRT-0352).
+The first version of the stage, on the database of 00:10, stopped twice on
+DRT-1231 and then stayed above 42,000 violations, and its resizer used
+wire-load models. The round was rebuilt as above and first run on the
+database of 06:16 (commit 9e6e6bf, whose whole sign-off run passed 25
+checks and failed clock-pin slew at tt, signal slew at ss and the form of
+two shift-mode exceptions).
 
-On the routed database of 00:10 (placement of 23:19)::
+First round: clock nets split among their sinks
+-----------------------------------------------
 
-  timing: 5_3_eco_before functional slow setup WNS 1.209 ns TNS 0.000 ns, hold WNS 0.074 ns
-  timing: 5_3_eco_before functional fast setup WNS 4.971 ns TNS 0.000 ns, hold WNS -0.062 ns
-  timing: 5_3_eco_before 411 slew, 0 capacitance, 0 fanout violations
-  [INFO RSZ-0034] Found 92 slew violations.
-  [INFO RSZ-0039] Resized 67 instances.
-  [INFO RSZ-0038] Inserted 9 buffers in 43 nets.
-  [INFO RSZ-0032] Inserted 18 hold buffers.
-  eco: wires of 228 nets dropped
+The round also took the 53 registers and clock gates that the tree builder
+had left on trunks onto the nearest leaf buffer, and split 40 clock nets
+whose slowest sink saw more than 0.20 ns at ss (about 140 ps at tt) by a
+copy of their buffer placed among the far sinks::
 
-The resizer saw 92 of the 411 slew violations that the timer reported on
-the same parasitics: it warned that it had no estimated parasitics and used
-wire-load models (EST-0027). The detailed route then stopped twice on pins
-without access points (DRT-1231: ``resampler/_10574_/CIN``,
-``resampler/_10068_/CIN``, then ``place11695/X``). Each time the stage
-dropped those nets' wires and started again, and the third start began at
-42,803 violations and stood at 42,209 after three rounds, so it was stopped.
-The stage is kept as ``make eco`` and is not in the path to the final
-database, which is the detailed route of 00:10 with fill.
+  clock repair: 53 registers and gates moved from trunks to leaf buffers
+  clock repair: 40 clock nets split
+  eco: repair_design pass 1 left 0 0 0 slew, capacitance and fanout violations
+  [INFO RSZ-0032] Inserted 125 hold buffers.
+  eco: wires of 1322 nets dropped
+  eco figures: changes added 276 removed 0 resized 322 moved 0 diodes 32 cells 35170 touched 598 touched_percent 1.70 drc 0 antennas 0
 
-Open: the slew misses that this stage was to repair, and the way to repair
-a routed database without rerouting it whole. The 82 MHz ECO needs the same
-stage.
+It routed to 0 violations and 0 antenna faults in 20 minutes, but the
+extracted result missed hold by 0.470 ns at ss and 0.232 ns at ff, and the
+port registers came within 10 ps of their limit::
+
+  timing: 6_final functional slow setup WNS 1.455 ns TNS 0.000 ns, hold WNS -0.470 ns
+  clkbuf_0_resampler/stage_clk[3]_split/A    0.50    1.04   -0.54 (VIOLATED)
+
+Three of the split nets were the first nets behind a clock gate. The
+copies stood among their far sinks, so a ``sdlclkp_1`` drove two buffers
+through a long wire, at 1.04 ns of slew. The split now leaves nets behind
+a clock gate alone and places the copy beside the buffer it copies.

@@ -2,9 +2,14 @@
 include = "signoff/eldorado_bac.limits.toml"
 design = "design.json"
 
+# The flow also extracts the filled database ahead of its repair round
+# (-D stage=6_1_fill)
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]

@@ -44,15 +44,13 @@ min = 14
 figure = "bench_max_pipeline_latency_cycles"
 max = 14
 
-# Cells touched, as a percentage of the base's standard cells.
-# PLACEHOLDER divisor: 39442 is placed_cells of the sign-off run of 00:10,
-# on a database that is being rebuilt. Replace it with placed_cells of the
-# base database's own sign-off run. placed_cells counts logic cells and
-# antenna diodes and leaves out the SRAMs and the fill and tap cells. The
-# four [frozen] figures leave out fill, tap and antenna diode cells.
+# Cells touched, as a percentage of the base database's 35,337 standard
+# cells: the final database of 07:40 (commit of runs/final_signoff.rst)
+# without its SRAMs and its physical-only cells (fill, decap, tap and
+# antenna diode cells), which the four [frozen] figures leave out too.
 [[goal]]
 figure = "eco_touched_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 39442"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 35337"
 max = 4.0
 
 # The entries below repeat those of signoff/eldorado_bac.toml, and a change
