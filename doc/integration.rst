@@ -10,11 +10,43 @@ the scan pins are on the south edge.
 Hand-off views
 --------------
 
-The hand-off is the GDS with the SRAM layouts merged, a LEF abstract, Liberty
-at the slow, typical and fast corners, the final netlist, SPEF at each corner
-and the SDC of both modes. ``make finish`` writes the final database, netlist
-and GDS under ``build/flow/``. The make target for the LEF, Liberty and SPEF
-views is not written yet.
+Two revisions ship, and both come from the same netlist and layout. The base
+database is signed off at 79 MHz. The 82 MHz database is the base after the
+timing ECO rounds in ``eco/``, which may only resize, buffer, clone or move
+standard cells. Its registers, pins, SRAMs, power grid and outline are those
+of the base, so you can exchange the two in the floorplan of the chip.
+
+``make handoff`` writes the base's views under ``build/handoff/eldorado_bac/``
+and ``make handoff-eco`` those of the 82 MHz database under
+``build/handoff/eldorado_bac_82/``:
+
+========================================  ===========================================
+file                                      content
+========================================  ===========================================
+``eldorado_bac.gds``                      layout with the cell and SRAM layouts merged
+``eldorado_bac.lef``                      abstract: pins on met2 to met4 at the die
+                                          edges, supplies on met5 at the west and east
+                                          edges, met1 to met5 blocked over the core
+``eldorado_bac.v``                        final netlist
+``eldorado_bac_<corner>.spef``            parasitics: ss with the kit's maximum rules,
+                                          tt with its nominal and ff with its minimum
+``eldorado_bac_<corner>.lib``             timing model at ss, tt and ff, one corner a
+                                          session, functional mode only
+``eldorado_bac_func.sdc``, ``_shift.sdc`` constraints of each mode as the timer read them
+``*_timing.rpt``, ``eldorado_bac_ir.rpt`` slow- and fast-corner timing, static IR drop
+========================================  ===========================================
+
+The timing models are written from the functional constraints without their
+driving cells, so that the chip's own drivers are counted once, and hold
+``scan_en`` and ``scan_mode`` at 0, so that they carry no scan arcs. Time the
+scan ports from the shift SDC. The SRAMs have typical views only: every path
+through an SRAM, at every corner, is an estimate that rests on the typical
+model with 10% of derate each way. The LEF carries no antenna values.
+
+The block's static IR drop is 2.5% of the supply on each rail, from the met5
+pins at its west and east edges. Your grid's drop to those pins adds to it,
+so leave the block that share of your own budget. Fill the block's area
+with your own metal fill; the block's GDS holds fill cells only.
 
 Clocks and resets
 -----------------

@@ -368,7 +368,7 @@ The macros stand in two rows of four along the south and north core edges, 40
 um in from the edge and 60 um apart, starting at the west. The left-half
 macros form the south row (``R0``) and the right-half macros the north row
 (``MX``), so the read ports, ``clk1`` and ``dout1`` face the central channel,
-which is about 630 um tall. Each macro's top edge sits 0.8 um above a multiple
+which is about 620 um tall. Each macro's top edge sits 0.8 um above a multiple
 of 6.9 um, where the routing grid reaches every pin. Soft blockages keep logic
 out of the gaps between macros.
 
@@ -409,6 +409,24 @@ core area                      5,956,883 um2
 utilization at the routed area 45.85%
 ============================== =====================
 
+Timing ECO
+----------
+
+The 82 MHz revision is made from the base's final database by rounds of
+scripts in ``eco/``, each a settings file for the flow's routed repair round
+(``flow/eco.tcl``) with the 82 MHz functional constraints, which ``make``
+patches from the base's (pixel period 12.195 ns and every bound that follows
+it; port budgets unchanged in ns). A round may resize, buffer, clone or move
+standard cells. It adds or removes no flop, and leaves the SRAMs, pins,
+power grid and outline as they are. The latency stays at 14 cycles.
+
+The rounds together may touch at most 4% of the base's standard-cell
+instances. Standard-cell instances are counted without the SRAMs and
+without physical-only cells (fill, decap, tap and antenna diode cells),
+which have no logic function. The base's final database holds 35,337 of
+them, so the budget is 1,413 instances. Sign-off's ``[frozen]`` check counts
+the cells added, removed, resized and moved by the same rule.
+
 Power grid
 ----------
 
@@ -421,9 +439,9 @@ east edges.
 The static drop limit is 2.5% of 1.60 V, 40 mV per rail, and the straps are
 held to two thirds of it, 26.7 mV. With 30 mW of logic and 5 mW for each of the
 eight SRAMs the block draws 70 mW, about 44 mA. A met5 strap 4.0 um wide
-(0.0285 ohm per square) across the 3,844 um die has 27.4 ohm, and a strap fed
-from both ends with evenly spread current drops ``I x R / 8``. With 15 straps
-per net at a 100 um pitch the mean strap carries 2.93 mA and drops 10.0 mV.
-The most loaded strap crosses a macro row and carries about 4.4 mA, which gives
-15 mV (0.94%). The met4 stripes and met1 rails add under 0.1 mV at five times
+(0.0285 ohm per square) across the 3,896.4 um die has 27.8 ohm, and a strap
+fed from both ends with evenly spread current drops ``I x R / 8``. With 15
+straps per net at a 100 um pitch the mean strap carries 2.93 mA and drops
+10.2 mV. The most loaded strap crosses a macro row and carries about 4.4 mA,
+which gives 15.3 mV (0.96%). The met4 stripes and met1 rails add under 0.1 mV at five times
 the mean logic density.

@@ -18,12 +18,22 @@ $(ECO)/eldorado_bac_82.sdc: $(ECO_BASE_SDC) eco/eldorado_bac_82_sdc.patch
 
 eco-sdc: $(ECO)/eldorado_bac_82.sdc
 
-# ECO database. The base's final database meets the 82 MHz constraints at
-# every corner, so it is taken as it stands and no round is run
-# (runs/eco_82.rst). A round would run flow/eco.tcl on this copy with
-# ECO_SDC set to the 82 MHz constraints.
-$(ECO_DB): $(BUILD)/6_final.odb
+# Sign-off's parasitics of the base's final database
+$(ECO)/base_signoff/parasitics/ss_100C_1v60.spef: $(BUILD)/6_final.odb
+	signoff run signoff/eldorado_bac.toml --only parasitics --out $(ECO)/base_signoff -j 3
+
+# Rounds, each a settings file of eco/ for the routed repair round of the
+# base flow. Round 1 repairs the base at the 82 MHz period on sign-off's
+# parasitics, with the clock tree as it stands.
+$(ECO)/round_1/eldorado_bac_82.odb: $(BUILD)/6_final.odb $(ECO)/eldorado_bac_82.sdc \
+  $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef eco/round_1.tcl $(ECO_TCL)
 	@mkdir -p $(@D)
+	ECO_SETTINGS=eco/round_1.tcl $(OPENROAD) flow/eco.tcl >$(@D)/round.log 2>&1 \
+	  || { echo "eco: round 1 failed, see $(@D)/round.log"; tail -5 $(@D)/round.log; exit 1; }
+	@tail -4 $(@D)/round.log
+
+# ECO database, the last round's
+$(ECO_DB): $(ECO)/round_1/eldorado_bac_82.odb
 	cp $< $@
 
 # Sign-off of the ECO database against the same limits
@@ -52,4 +62,6 @@ $(ECO)/eldorado_bac_82.gds: $(ECO)/eldorado_bac_82.def $(ECO)/klayout.lyt flow/s
 eco-gds: $(ECO)/eldorado_bac_82.gds
 
 # Hand-off views of the ECO database
-$(eval $(call handoff_views,eldorado_bac_82,$(ECO_DB),$(ECO)/eldorado_bac_82.gds,$(ECO)/eldorado_bac_82.sdc,flow/eldorado_bac_shift.sdc,handoff-eco))
+HANDOFF_ECO_DB ?= $(ECO_DB)
+HANDOFF_ECO_GDS ?= $(ECO)/eldorado_bac_82.gds
+$(eval $(call handoff_views,eldorado_bac_82,$(HANDOFF_ECO_DB),$(HANDOFF_ECO_GDS),$(ECO)/eldorado_bac_82.sdc,flow/eldorado_bac_shift.sdc,handoff-eco))

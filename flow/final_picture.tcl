@@ -5,7 +5,7 @@ read_db $flow_dir/6_final.odb
 
 # Show cells, macros, wires and pins, without fill, taps, supplies and names
 file mkdir $flow_dir/images
-save_image -width 2400 \
+save_image -width 1000 \
   -display_option {{Instances/Physical/Fill cell} false} \
   -display_option {Instances/Physical/Welltap false} \
   -display_option {Nets/Power false} \

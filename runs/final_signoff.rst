@@ -1,108 +1,121 @@
 Final database and the whole sign-off run
 =========================================
 
-Commit e2f586b, from the placement of 23:19 (die 3,844 x 1,537.6 um) to the
-final database of 00:38: the clock tree with 352 SRAM input pin buffers, the
-shift-mode hold repair (2,395 delay cells), global route with 190 gap feeds
-and no route guide over a macro interior, detailed route to 0 violations in
-six rounds and two antenna repair rounds, and filler cells. The finish
-stage extracted it with the kit's maximum rules for the slow corner and its
-minimum rules for the fast one::
+Commit d2870e9, on the frozen outline (3,896.4 x 1,558.56 um). The
+placement of 04:11 and the clock tree, shift-mode hold repair and routing
+repeated from the tree at commit 9e6e6bf (0 violations after detailed
+routing, runs/frozen_outline.rst), filled and extracted by sign-off as the
+database of 06:16; then the routed repair round on those parasitics
+(runs/routed_repair.rst), finished as the final database of 07:40. The
+finish stage ran at 7 threads, the others at 8. The shift SDC of the
+commit names each clock's data pins where the tree and routing stages read
+the same exceptions written with ``-through``: on the tree of 04:11 both
+forms give the same shift-mode hold (-0.639 ns at ss, -0.327 ns at ff
+before repair), and a rebuild with the new form was not run.
 
-  timing: 6_final functional slow setup WNS 1.209 ns TNS 0.000 ns, hold WNS 0.074 ns
-  timing: 6_final functional fast setup WNS 4.971 ns TNS 0.000 ns, hold WNS -0.062 ns
-  timing: 6_final 411 slew, 0 capacitance, 0 fanout violations
-  port skew: pix_clk slow, 67 port registers, farthest 0.687 ns from the mean, 3 over the limit
-  Design area 2731264 um^2 47% utilization.
-
-The routed repair stage was not used (runs/routed_repair.rst). The GDS was
-streamed by KLayout from the DEF with the kit's cell and SRAM layouts. The
-whole run was ``signoff run signoff/eldorado_bac.toml --record --out
-build/signoff_full -j 12``.
-
-Its own lines, without the notes. The lines "nothing fails under the
-pending row ... remove the row" are rows of the first run's misses that this
-run no longer has; they are removed from ``signoff/pending``::
+The whole run was ``signoff run signoff/eldorado_bac.toml --record --out
+build/signoff_full -j 8`` with ``signoff/pending`` empty. Its lines,
+without the notes::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
   PASS  design       14 of 14 items passed, 4 s
-  PASS  size         2 of 2 items passed, 12 s
-  PASS  structure    7 of 7 items passed, 54 s
-  PASS  equiv        6 of 6 items passed, 75 s
-  PASS  crossings    11 of 11 items passed, 160 s
-  PASS  bench        14 of 14 items passed, 167 s
-  FAIL  antenna      1 of 2 items passed, 239 s
-          fail pending/nets: nothing fails under the pending row eldorado_bac:antenna:nets: remove the row
-  PASS  coverage     3 of 3 items passed, 364 s
-  PASS  gatesim      20 of 20 items passed, 372 s
-  PASS  grid         7 of 7 items passed, 401 s
-  PASS  macros       7 of 7 items passed, 414 s
-  PASS  placement    4 of 4 items passed, 442 s
-  PASS  parasitics   3 of 3 items passed, 470 s
-  OPEN  electrical   15 of 19 items passed, 471 s
-          fail slew/func/ss_100C_1v60: 411 pins over; worst ANTENNA_1278/DIODE 0.9126 ns (at most 0.5), ANTENNA_1276/DIODE 0.9126 ns (at most 0.5) [open: 1209 pins over 0.5 ns, worst 0.918 ns at scan_lockup_1/GATE_N; clock-tree trunks, delay-buffer chains and scan_en branches]
-          fail slew/func/tt_025C_1v80: 14 pins over; worst ANTENNA_1278/DIODE 0.5256 ns (at most 0.5), ANTENNA_1276/DIODE 0.5256 ns (at most 0.5) [open: 47 pins over 0.5 ns, worst 0.609 ns at scan_lockup_1/GATE_N]
-          fail slew/shift/ss_100C_1v60: 411 pins over; worst ANTENNA_1278/DIODE 0.9126 ns (at most 0.5), ANTENNA_1276/DIODE 0.9126 ns (at most 0.5) [open: 1209 pins over 0.5 ns, worst 0.918 ns at scan_lockup_1/GATE_N]
-          fail slew/shift/tt_025C_1v80: 14 pins over; worst ANTENNA_1278/DIODE 0.5256 ns (at most 0.5), ANTENNA_1276/DIODE 0.5256 ns (at most 0.5) [open: 47 pins over 0.5 ns, worst 0.609 ns at scan_lockup_1/GATE_N]
-  PASS  mutants      2 of 2 items passed, 491 s
-  FAIL  slack        38 of 46 items passed, 491 s
-          fail hold/func/tt_025C_1v80: -0.043565 ns (at least 0), g_lane[0].median/stage[1].word_q[31]$_DFF_P_/Q to linebuf/window[101]$_DFF_P_/SCD; 3 of 8907 endpoints miss, by 0.08059 ns in all
-          fail hold/func/ff_n40C_1v95: -0.06278 ns (at least 0), g_lane[0].median/stage[1].word_q[31]$_DFF_P_/Q to linebuf/window[101]$_DFF_P_/SCD; 10 of 8907 endpoints miss, by 0.267 ns in all
-          fail pending/hold/shift/ss_100C_1v60: nothing fails under the pending row eldorado_bac:slack:hold/shift/ss_100C_1v60: remove the row
-          fail pending/removal/shift/ss_100C_1v60: nothing fails under the pending row eldorado_bac:slack:removal/shift/ss_100C_1v60: remove the row
-          fail pending/removal/shift/tt_025C_1v80: nothing fails under the pending row eldorado_bac:slack:removal/shift/tt_025C_1v80: remove the row
-          fail pending/removal/shift/ff_n40C_1v95: nothing fails under the pending row eldorado_bac:slack:removal/shift/ff_n40C_1v95: remove the row
-          fail hold/shift/tt_025C_1v80: -0.043565 ns (at least 0), g_lane[0].median/stage[1].word_q[31]$_DFF_P_/Q to linebuf/window[101]$_DFF_P_/SCD; 3 of 8913 endpoints miss, by 0.08059 ns in all [open: -0.599 ns, 407 of 8913 endpoints; crossing paths between the two trees in shift mode]
-          fail hold/shift/ff_n40C_1v95: -0.06278 ns (at least 0), g_lane[0].median/stage[1].word_q[31]$_DFF_P_/Q to linebuf/window[101]$_DFF_P_/SCD; 10 of 8913 endpoints miss, by 0.267 ns in all [open: -0.420 ns, 410 of 8913 endpoints; crossing paths between the two trees in shift mode]
-  PASS  corners      12 of 12 items passed, 497 s
-  PASS  power        4 of 4 items passed, 529 s
-  PASS  exceptions   3 of 3 items passed, 590 s
-  PASS  constrained  19 of 19 items passed, 590 s
-  FAIL  clocks       13 of 16 items passed, 590 s
-          fail port_skew/func/ss_100C_1v60/pix_clk: 0.68723 ns (at most 0.5), out_valid$_DFF_PN0_/CLK at 4.929, mean 4.242; 3 of 67 port registers over
-          fail slew/func/tt_025C_1v80: 330.05 ps (at most 150), out_sof$_DFF_PN0_/CLK; 15 of 4260 pins over [open: 608.72 ps against 150 ps at scan_lockup_1/GATE_N, 14 of 4260 clock pins over]
-          fail slew/shift/tt_025C_1v80: 330.05 ps (at most 150), out_sof$_DFF_PN0_/CLK; 15 of 4260 pins over [open: 608.72 ps against 150 ps at scan_lockup_1/GATE_N, 14 of 4260 clock pins over]
-  PASS  sdc          21 of 21 items passed, 592 s
-  FAIL  routing      6 of 8 items passed, 672 s
-          fail pending/rules/*: nothing fails under the pending row eldorado_bac:routing:rules/*: remove the row
-          fail pending/shorts: nothing fails under the pending row eldorado_bac:routing:shorts: remove the row
-  PASS  rtl          6 of 6 items passed, 970 s
-  FAIL  ir           2 of 4 items passed, 987 s
-          fail pending/drop/VDD: nothing fails under the pending row eldorado_bac:ir:drop/VDD: remove the row
-          fail pending/drop/VSS: nothing fails under the pending row eldorado_bac:ir:drop/VSS: remove the row
-  FAIL  lvs          10 of 12 items passed, 1785 s
-          fail pending/macro/sky130_sram_2kbyte_1rw1r_32x512_8: nothing fails under the pending row eldorado_bac:lvs:macro/sky130_sram_2kbyte_1rw1r_32x512_8: remove the row
-          fail pending/shorts: nothing fails under the pending row eldorado_bac:lvs:shorts: remove the row
-  PASS  drc          3 of 3 items passed, 3168 s
+  PASS  size         2 of 2 items passed, 13 s
+  PASS  structure    7 of 7 items passed, 53 s
+  PASS  equiv        6 of 6 items passed, 67 s
+  PASS  bench        15 of 15 items passed, 324 s
+  PASS  crossings    11 of 11 items passed, 404 s
+  PASS  placement    4 of 4 items passed, 437 s
+  PASS  antenna      1 of 1 items passed, 562 s
+  PASS  gatesim      22 of 22 items passed, 665 s
+  PASS  grid         7 of 7 items passed, 674 s
+  PASS  coverage     3 of 3 items passed, 702 s
+  PASS  macros       7 of 7 items passed, 731 s
+  FAIL  electrical   17 of 19 items passed, 805 s
+  PASS  parasitics   3 of 3 items passed, 806 s
+  PASS  corners      12 of 12 items passed, 811 s
+  FAIL  slack        40 of 42 items passed, 812 s
+  PASS  routing      6 of 6 items passed, 822 s
+  PASS  power        4 of 4 items passed, 823 s
+  PASS  mutants      2 of 2 items passed, 921 s
+  PASS  constrained  19 of 19 items passed, 934 s
+  PASS  clocks       16 of 16 items passed, 934 s
+  PASS  exceptions   3 of 3 items passed, 934 s
+  PASS  sdc          21 of 21 items passed, 934 s
+  PASS  rtl          6 of 6 items passed, 950 s
+  PASS  ir           2 of 2 items passed, 988 s
+  PASS  lvs          10 of 10 items passed, 1691 s
+  PASS  drc          3 of 3 items passed, 2993 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
-  PASS  goals        3 of 3 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       16 figures were written to runs/signoff.csv, not compared
-  figures: bench_pipeline_latency_cycles=14 bench_pixels_per_cycle=2 synth_cells=25363 die_area_um2=5.9105e+06 core_area_um2=5.7928e+06 cell_area_um2=3.9663e+05 wire_length_um=2.4825e+06 power_mw=81.732 period_ns=12.658 setup_slack_ns=1.2097 hold_slack_ns=-0.06278 timed_endpoints=18740 exceptions=11 excepted_endpoints=888 max_delays_ns=12.658 pipeline_latency_spread_cycles=0
-  SIGNOFF FAIL eldorado_bac (not signed off): 22 passed; failed: routing, antenna, ir, lvs, slack, clocks; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+  figures: bench_pipeline_latency_cycles=14 bench_pixels_per_cycle=2 
+  synth_cells=25363 die_area_um2=6.0728e+06 core_area_um2=5.9566e+06 
+  cell_area_um2=3.7574e+05 wire_length_um=2.3444e+06 power_mw=82.525 
+  period_ns=12.658 setup_slack_ns=2.2559 hold_slack_ns=-0.020246 
+  timed_endpoints=18741 exceptions=13 excepted_endpoints=1324 
+  max_delays_ns=12.658 pipeline_latency_spread_cycles=0
+  SIGNOFF FAIL eldorado_bac (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-After the run, ``signoff/pending`` lists each remaining miss: hold at tt
-and ff in both modes, the port registers and clock-pin slew of the pixel
-clock, and slew at ss and tt in both modes.
+What failed::
 
-Worst paths (from the run's timing/MODE/CORNER/sta.tsv)::
+  fail hold/func/ff_n40C_1v95: -0.020246 ns (at least 0), regs/gi_threshold[9]$_DFFE_PN1P_/Q to g_lane[0].detector/hf_weight_q[3]$_SDFF_PN0_/SCD; 4 of 8907 endpoints miss, by 0.03234 ns in all
+  fail slew/func/ss_100C_1v60: 23 pins over; worst sram4_addr0_6_pin_buffer/A 0.6172 ns (at most 0.5), ANTENNA_1592/DIODE 0.6172 ns (at most 0.5)
 
-  setup func ss   +1.210 ns  linebuf/site[1] -> resampler/lane_path[0].digit_q[41]/D
-  setup func ff   +4.970 ns  g_macro[6] dout1[23] -> linebuf/g_macro[6].captured[23]/D
-  hold  func ff   -0.063 ns  g_lane[0].median/stage[1].word_q[31] -> linebuf/window[101]/SCD
-  hold  func tt   -0.044 ns  the same path
-  hold  shift ss  +0.073 ns  the same path
+The shift mode fails on the same endpoints and pins. The four hold misses
+are scan links and functional paths from configuration registers into the
+pixel registers of ``g_lane[0]`` and the resampler, whose launching leaves
+the repair round had moved off trunks; the round timed those clock nets on
+estimates until the route. The 23 slew misses lie on five long nets, into
+the pin buffers of ``g_macro[4]`` and ``g_macro[5]``, into one buffer of
+``g_macro[4]``'s port and into a configuration decoder, and 18 of the
+pins are antenna diodes that the repairs added to those nets.
 
-The hold misses, 10 endpoints at ff, are all scan links from the first
-median stage of lane 0 to line-buffer registers on another gated branch.
-``out_sof`` hangs on ``clknet_3_7_0_pix_clk_regs``, a level-three trunk with
-17 loads, where the port-skew repair moved it, and sees 330 ps of clock-pin
-slew at tt.
+Worst paths
+-----------
 
-The first whole run, on the placement of 18:52, is recorded in this file as
-of commit 7903967. Its routing, LVS, antenna, IR, shift-mode hold at ss and
-removal misses are gone in this one.
+The worst setup path at ss is +2.256 ns and the worst hold path at ff
+-0.020 ns (timing/func/ff_n40C_1v95/hold.rpt of the run)::
 
-.. image:: eldorado_bac_routed.png
+  Startpoint: regs/coefs[54]$_DFFE_PN0P_ (rising edge-triggered flip-flop clocked by pix_clk)
+  Endpoint: resampler/lane_path[0].digit_q[91]$_DFF_P_ (rising edge-triggered flip-flop clocked by pix_clk)
+     14   67.6911    0.0654    0.1203    1.5354 ^ clkbuf_leaf_76_pix_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+                      0.0654    0.0015    1.5369 ^ regs/coefs[54]$_DFFE_PN0P_/CLK (sky130_fd_sc_hd__sdfrtp_2)
+       3   22.7241    0.0887    0.2418    1.7787 ^ regs/coefs[54]$_DFFE_PN0P_/Q (sky130_fd_sc_hd__sdfrtp_2)
+                      0.0887    0.0008    1.7795 ^ resampler/lane_path[0].digit_q[91]$_DFF_P_/SCD (sky130_fd_sc_hd__sdfxtp_2)
+                                         -0.0067   slack (VIOLATED)
+
+Figures against the first whole run
+-----------------------------------
+
+==================================  ==================  ==================
+Figure                              first whole run     this run
+==================================  ==================  ==================
+die                                 3,844 x 1,537.6 um  3,896.4 x 1,558.56
+utilization, routed                 47.1%               45.5%
+setup WNS at ss                     +1.210 ns           +2.256 ns
+hold WNS at ff                      -0.063 ns, 10       -0.020 ns, 4
+hold WNS at tt                      -0.044 ns, 3        +0.015 ns
+port registers, pix_clk at ss       0.687 ns            0.403 ns
+clock-pin slew at tt                330 ps, 15 pins     136 ps
+slew misses at ss                   411                 23
+static IR drop, worse rail          passed              0.68% (10.9 mV)
+power, workload at ss               81.7 mW             82.5 mW
+checks passed                       22                  27
+==================================  ==================  ==================
+
+The project's own checks on this database passed: ``tests/fourstate.sh``
+(41 s), ``tests/gate_activity.sh`` (53 s), ``tests/scan_shift.sh
+build/flow/6_final.odb`` (171 s, each also failing on its bad case) and
+``scripts/check_floorplan.tcl`` on the final database (45.5%, 8 of 8).
+
+Both misses are rows of ``signoff/pending``, and ``signoff run
+--only slack,electrical`` with those rows in place is recorded below.
+
+With the two misses as rows of ``signoff/pending``, ``signoff run
+signoff/eldorado_bac.toml --only slack,electrical --out
+build/signoff_pending_check -j 4`` gave::
+
+  SIGNOFF PARTIAL eldorado_bac (not signed off): 0 passed; open: slack, electrical; ...

@@ -45,3 +45,41 @@ Three of the split nets were the first nets behind a clock gate. The
 copies stood among their far sinks, so a ``sdlclkp_1`` drove two buffers
 through a long wire, at 1.04 ns of slew. The split now leaves nets behind
 a clock gate alone and places the copy beside the buffer it copies.
+
+Second round: splits beside their buffer, and a round without them
+------------------------------------------------------------------
+
+The same input was repaired twice side by side, once with the corrected
+clock repair (``ECO_CLOCK_SLEW`` 0.20, the default) and once with the clock
+tree left alone (``ECO_CLOCK_SLEW=0``). Both routed to 0 violations and 0
+antenna faults. Figures are the round's own, on its own extraction of the
+result (``flow/extract_spef.tcl``)::
+
+  clock repair: 53 registers and gates moved from trunks to leaf buffers
+  clock repair: 33 clock nets split
+  eco figures: changes added 167 removed 0 resized 322 moved 0 diodes 38 cells 35170 touched 489 touched_percent 1.39 drc 0 antennas 0
+  eco figures: after functional slow.setup_wns 2.256 ... fast.hold_wns -0.020 fast.hold_tns -0.032 slew 23
+
+=========================  ===========  ==============  ==============
+Database of 06:16          input        clock repair    tree unchanged
+=========================  ===========  ==============  ==============
+setup WNS at ss            2.416 ns     2.256 ns        2.382 ns
+hold WNS at ss / ff        0.182/0.044  0.124/-0.020    0.357/0.054
+slew misses at ss          102          23              33
+cells added / resized      0 / 0        167 / 322       85 / 322
+nets rerouted              0            1,238           1,092
+DRC after route, antennas  0, 0         0, 0            0, 0
+run time (8 threads)       --           27 min          32 min
+=========================  ===========  ==============  ==============
+
+The round with the clock repair was taken as the base's final database
+(07:40), since it also takes the registers off the trunks that broke the
+clock-pin slew limit at tt. Its hold miss at ff (two endpoints, 32 ps in
+all) is left to the first 82 MHz round, which repairs hold on sign-off's
+parasitics of that database. The sign-off figures of the final database
+are in runs/final_signoff.rst.
+
+Open: the first round of this stage repairs with the placement estimate on
+every edited net, so the clock nets that it edits are timed on estimates
+until the route. A second round would repair them on their extracted
+wires; none was run on the base.

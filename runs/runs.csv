@@ -16,3 +16,12 @@ grt_2319,23:19,5_1_global_route,0.169,0.000,0.049,0.668,128,,,"190 gap feeds; no
 drt_2319,23:19,5_2_detail_route,,,,,,0,,"0 violations after 6 rounds; 0 violations and 0 antenna violations after two antenna repair rounds"
 eco_2319,23:19,5_3_eco (stopped),,,,,,42209,,"routed repair: DRT-1231 twice, then above 42,000 violations; not used"
 final_2319,23:19,6_final,0.585,0.000,-0.062,1.209,,0,2731264,"extracted with the kit's max and min rules; hold -0.062 ns fast; 411 slew violations; 47.1% utilization"
+cts_0411,04:11,4_1_cts,2.417,0.000,0.035,,,,,"frozen outline; port registers 0.892 ns before and 0.341 ns after leaf buffers; shift-mode hold repair 115 cells (was 2395)"
+grt_0411,04:11,5_1_global_route,0.037,0.000,0.099,1.890,58,,,"no gap feed needed; 60 slew violations on global-route parasitics"
+drt_0411,04:11,5_2_detail_route,,,,,,1,,"one met4 spacing fault between a VDD stripe end and sram7_addr1_0_pin, through 30 rounds"
+final_0411,04:11,6_final,0.827,0.000,0.043,2.365,,1,2708760,"sign-off --only: hold, port skew, antenna pass; 14 clock pins over 150 ps at tt, 127 slew misses at ss; 45.5% utilization"
+drt_0611,04:11,5_2_detail_route (from the tree),,,,,,0,,"pin buffers kept off stripe ends; 0 violations, antenna repair in three rounds"
+final_0616,04:11,6_1_fill,0.838,0.000,0.045,2.417,,0,,"whole sign-off run: 25 pass; clock-pin slew at tt, slew at ss and the form of two shift exceptions fail"
+eco_first,04:11,6_2_eco (clock split among sinks),,,,1.455,,0,,"hold -0.470 ns ss and -0.232 ns ff: split copies on clock-gate outputs, 1.04 ns of slew"
+eco_0740,04:11,6_2_eco,0.590,0.000,-0.020,2.256,,0,2713027,"clock repair beside the buffer; 489 cells touched; hold -0.020 ns at ff on the round's own extraction"
+eco_tree_unchanged,04:11,6_2_eco (clock tree unchanged),0.752,0.000,0.054,2.382,,0,,"407 cells touched; clock-pin slew at tt left as it was"

@@ -149,7 +149,9 @@ from = ["regs.staging_*"]
 to = ["scan_out"]
 reason = "Scan chain 0 ends on a staging register of the configuration clock, chosen by location. Its scan output carries data only in shift mode, where both clocks share one waveform."
 
+# The workload runs the pixel clock at the ECO's period
 [power]
+workload = "test=workload +period_ns=12.195"
 sources.VDD = [
   ["met5", 4.0, 85.88], ["met5", 3892.4, 85.88], ["met5", 4.0, 185.88], ["met5", 3892.4, 185.88],
   ["met5", 4.0, 285.88], ["met5", 3892.4, 285.88], ["met5", 4.0, 385.88], ["met5", 3892.4, 385.88],
