@@ -43,10 +43,24 @@ scan ports from the shift SDC. The SRAMs have typical views only: every path
 through an SRAM, at every corner, is an estimate that rests on the typical
 model with 10% of derate each way. The LEF carries no antenna values.
 
-The block's static IR drop is 2.5% of the supply on each rail, from the met5
-pins at its west and east edges. Your grid's drop to those pins adds to it,
-so leave the block that share of your own budget. Fill the block's area
-with your own metal fill; the block's GDS holds fill cells only.
+The block draws 82.5 mW on the bench's workload at ss (84.1 mW at 82 MHz),
+and its static IR drop from the met5 pins at its west and east edges is
+0.68% of the supply on the worse rail (10.9 mV), against a 2.5% limit
+(whole sign-off runs of runs/final_signoff.rst and runs/eco_82.rst). Your
+grid's drop to those pins adds to it, so leave the block that share of your
+own budget. Both figures are estimates, since the SRAMs' power comes from
+their typical view. Fill the block's area with your own metal fill; the
+block's GDS holds fill cells only.
+
+The port budgets count from the mean arrival of each clock at the block's
+registers, which the top must allow for:
+
+=========== ========= ========= =========
+clock       ss        tt        ff
+=========== ========= ========= =========
+``pix_clk`` 4.46 ns   2.52 ns   1.68 ns
+``cfg_clk`` 2.28 ns   1.28 ns   0.86 ns
+=========== ========= ========= =========
 
 Clocks and resets
 -----------------

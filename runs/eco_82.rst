@@ -30,3 +30,81 @@ ran the pixel clock at the base's period. The ECO configuration now runs
 the workload at ``+period_ns=12.195``, and ``signoff run
 signoff/eldorado_bac_eco.toml --only power,ir`` then passed (84.06 mW, IR
 within limits).
+
+Whole run
+---------
+
+``signoff run signoff/eldorado_bac_eco.toml --record --out build/signoff_eco
+-j 8`` on the round's database, before the workload's period was set. Its
+lines, without the notes::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 13 s
+  PASS  structure    7 of 7 items passed, 47 s
+  PASS  equiv        6 of 6 items passed, 68 s
+  PASS  bench        15 of 15 items passed, 232 s
+  PASS  crossings    11 of 11 items passed, 250 s
+  PASS  grid         7 of 7 items passed, 424 s
+  PASS  antenna      1 of 1 items passed, 452 s
+  PASS  placement    4 of 4 items passed, 458 s
+  PASS  coverage     3 of 3 items passed, 562 s
+  PASS  frozen       7 of 7 items passed, 564 s
+  PASS  parasitics   3 of 3 items passed, 593 s
+  FAIL  electrical   17 of 19 items passed, 594 s
+  PASS  slack        42 of 42 items passed, 596 s
+  PASS  corners      12 of 12 items passed, 597 s
+  FAIL  power        3 of 4 items passed, 604 s
+  ERROR ir           0 of 1 items passed, 604 s
+  PASS  routing      6 of 6 items passed, 723 s
+  PASS  macros       7 of 7 items passed, 730 s
+  PASS  constrained  19 of 19 items passed, 743 s
+  PASS  clocks       16 of 16 items passed, 757 s
+  PASS  exceptions   3 of 3 items passed, 767 s
+  PASS  sdc          21 of 21 items passed, 773 s
+  PASS  gatesim      22 of 22 items passed, 774 s
+  PASS  mutants      2 of 2 items passed, 848 s
+  PASS  rtl          6 of 6 items passed, 942 s
+  PASS  lvs          10 of 10 items passed, 1497 s
+  PASS  drc          3 of 3 items passed, 2493 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: bench_pipeline_latency_cycles=14 bench_pixels_per_cycle=2 
+  synth_cells=25363 die_area_um2=6.0728e+06 core_area_um2=5.9566e+06 
+  cell_area_um2=3.7639e+05 wire_length_um=2.344e+06 period_ns=12.195 
+  setup_slack_ns=1.7931 hold_slack_ns=0.050256 timed_endpoints=18741 
+  exceptions=13 excepted_endpoints=1324 max_delays_ns=12.195 
+  pipeline_latency_spread_cycles=0 eco_touched_pct=0.2745
+  SIGNOFF FAIL eldorado_bac_eco (not signed off): 27 passed; failed: power, ir, electrical; not applicable: rebuilt, levels, faults, record
+
+The ``[frozen]`` check found no change to ports, logic, pins, pin order,
+outline, met5 or via4, and counted 36 cells added, 0 removed, 42 resized
+and 19 moved: 97 of the base's 35,337 standard cells, 0.27% against the
+4% budget (the round's own count of moves, 0, leaves out the neighbours
+that legalization shifted). Besides power and IR, which the workload's
+period stopped, the run failed only slew at ss::
+
+  fail slew/func/ss_100C_1v60: 11 pins over; worst sram4_addr0_6_pin_buffer/A 0.6172 ns (at most 0.5), ANTENNA_1592/DIODE 0.6172 ns (at most 0.5)
+
+These are the base's long nets into the pin buffers of ``g_macro[4]`` and
+``g_macro[5]``, which the round's estimates did not see as over the
+limit. They are rows of ``signoff/pending``.
+
+==============================  ===============  ===============
+Figure, whole run               base, 79 MHz     round 1, 82 MHz
+==============================  ===============  ===============
+period                          12.658 ns        12.195 ns
+setup WNS at ss                 +2.256 ns        +1.793 ns
+hold WNS at ff / tt             -0.020 / +0.015  +0.050 / +0.109
+port registers, pix_clk at ss   0.403 ns         0.399 ns
+clock-pin slew at tt            136 ps           136 ps
+slew misses at ss               23               11
+utilization                     45.5%            45.6%
+checks passed                   27               27
+==============================  ===============  ===============
+
+Not run: a second round for the 11 slew misses, and ``signoff run
+--release`` on either configuration.

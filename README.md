@@ -25,12 +25,19 @@ is a row of `signoff/pending` with its figure and cause.
 
 Closed:
 
-- In the base's whole run 26 checks pass, among them drc, lvs, routing,
-  antenna, ir, grid, macros, clocks (port registers within 0.335 ns of the
-  mean, clock-pin slew at tt within 150 ps), constrained, exceptions, sdc,
+- In the base's whole run 27 checks pass, among them drc, lvs, routing,
+  antenna, ir, grid, macros, clocks (port registers within 0.403 ns of the
+  mean at ss, clock-pin slew at tt 136 ps), constrained, exceptions, sdc,
   equiv, gatesim, crossings, bench, coverage, mutants and goals (the die
-  area of the frozen outline). Setup passes at every corner, with +2.26 ns
+  area of the frozen outline). Setup passes at every corner, with +2.256 ns
   at ss.
+- The 82 MHz revision: round 1 touched 97 standard cells (0.27% of the
+  4% budget) with no flop added or removed, and its whole run passes 27
+  checks, among them slack at every corner in both modes (+1.793 ns setup
+  at ss, +0.050 ns hold at ff), equiv, frozen, clocks, drc, lvs and goals
+  (period 12.195 ns, latency 14 cycles, cells touched). Its power and IR
+  checks stopped because the workload ran at the base's period; with the
+  workload at 12.195 ns, `--only power,ir` passes (runs/eco_82.rst).
 - Shift-mode hold needs 115 delay cells, against 2,395 before: the shift
   SDC gives the functional D inputs of paths between the two clocks no hold
   check, and every scan link keeps its own (runs/frozen_outline.rst).
@@ -54,10 +61,12 @@ Open:
   sees their routed wires. The first 82 MHz round repairs them.
 - Slew at ss, both modes: 23 pins over 0.5 ns (worst 0.617 ns) on five
   long nets into SRAM pin buffers and a configuration decoder, 18 of the
-  pins being the nets' own antenna diodes. The repair round's estimates
-  read about half the extracted capacitance of such nets.
-- Hand-off views were built for both databases, and `signoff run
-  --release` was not run, since neither database passes.
+  pins being the nets' own antenna diodes, and 11 of them on the 82 MHz
+  database. The repair round's estimates read about half the extracted
+  capacitance of such nets.
+- `make handoff` and `make handoff-eco` built all 16 views of each
+  database (not committed). `signoff run --release` was not run and release
+  1.0 is not named, since neither database passes sign-off.
 
 ## Targets and results
 
@@ -73,15 +82,15 @@ round's database (runs/eco_82.rst).
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same bench |
 | cells | about 25,400 planned, 51,000 at most | 25,371 after synthesis | 25,371 |
 | die area | 6,070,000 to 6,075,000 um2 | 6,072,773 um2 (3,896.4 x 1,558.56 um) | unchanged |
-| utilization | 46% within 1 point | 45.3% placed with the tree, 45.5% routed | ECO_UTIL |
-| setup at ss 1.60 V 100 C | no negative slack | +2.26 ns at 12.658 ns | ECO_SETUP at 12.195 ns |
-| hold, func and shift | no negative slack | -0.020 ns at ff, 4 endpoints | ECO_HOLD |
-| port registers against the mean | 0.5 ns at ss | 0.335 ns | ECO_SKEW |
-| clock-pin slew at tt | 150 ps | passes | ECO_CLKSLEW |
-| slew at ss | 0.5 ns | 23 pins over, worst 0.617 ns | ECO_SLEW |
-| static IR drop | 2.5% per rail | passes | ECO_IR |
-| routing, DRC and LVS | clean | BASE_DRC | ECO_DRC |
-| ECO cells touched | 4% of 35,337 | | ECO_TOUCHED |
+| utilization | 46% within 1 point | 45.3% placed with the tree, 45.5% routed | 45.6% |
+| setup at ss 1.60 V 100 C | no negative slack | +2.256 ns at 12.658 ns | +1.793 ns at 12.195 ns |
+| hold, func and shift | no negative slack | -0.020 ns at ff, 4 endpoints (pending) | +0.050 ns at ff |
+| port registers against the mean | 0.5 ns at ss | 0.403 ns | 0.399 ns |
+| clock-pin slew at tt | 150 ps | 136 ps | 136 ps |
+| slew at ss | 0.5 ns | 23 pins over, worst 0.617 ns (pending) | 11 pins over, worst 0.617 ns (pending) |
+| static IR drop | 2.5% per rail | 0.68% (10.9 mV) | passes (`--only power,ir`) |
+| routing, DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | clean (the same) |
+| ECO cells touched | at most 4% of 35,337 | | 97 (36 added, 42 resized, 19 moved), 0.27% |
 
 ## Repository
 
