@@ -161,12 +161,18 @@ own-checks: $(BUILD)/3_3_detail_place.odb
 	tests/gate_activity.sh
 	tests/scan_shift.sh $(BUILD)/3_3_detail_place.odb
 
-# Every stage from a clean checkout, the whole sign-off runs of the base and
-# the 82 MHz databases, and the project's own checks on the final database
-.PHONY: signoff
-signoff: $(BUILD)/6_final.gds
-	signoff run signoff/eldorado_bac.toml --record --out build/signoff_full -j 8
-	$(MAKE) --no-print-directory signoff-eco
+# Every stage from a clean checkout, then side by side the release runs of
+# the base and of the 82 MHz database (whole runs with the release bars,
+# which record their figures in runs/signoff.csv) and the project's own
+# checks on the final database. -k lets each go on when another fails.
+.PHONY: signoff signoff-base own-final
+signoff:
+	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-eco own-final
+
+signoff-base: $(BUILD)/6_final.gds
+	signoff run signoff/eldorado_bac.toml --release --record --out build/signoff_full -j 7
+
+own-final: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory check-floorplan-final
 	tests/fourstate.sh
 	tests/gate_activity.sh

@@ -37,8 +37,8 @@ route: $(BUILD)/5_2_detail_route.odb
 # Fill the routed database
 $(STAMPS)/fill: $(STAMPS)/detail_route flow/finish.tcl flow/extract.tcl FORCE
 	$(stamp)
-$(BUILD)/6_1_fill.odb: export FINISH_INPUT := 5_2_detail_route
-$(BUILD)/6_1_fill.odb: export FINISH_OUTPUT := 6_1_fill
+$(BUILD)/6_1_fill.odb: private export FINISH_INPUT := 5_2_detail_route
+$(BUILD)/6_1_fill.odb: private export FINISH_OUTPUT := 6_1_fill
 $(BUILD)/6_1_fill.odb: $(STAMPS)/fill $(BUILD)/5_2_detail_route.odb
 	$(call run_stage,6_1_fill,finish)
 
@@ -46,31 +46,52 @@ $(BUILD)/6_1_fill.odb: $(STAMPS)/fill $(BUILD)/5_2_detail_route.odb
 $(BUILD)/signoff_parasitics/parasitics/ss_100C_1v60.spef: $(BUILD)/6_1_fill.odb signoff/eldorado_bac.toml
 	signoff run signoff/eldorado_bac.toml --only parasitics -D stage=6_1_fill --out $(BUILD)/signoff_parasitics -j 3
 
-# Repair round on the routed and filled database, with the parasitics that
-# sign-off extracted from it, routing only what changed. The settings can
-# be given on make's command line or in a settings file (ECO_SETTINGS), so
-# the later timing rounds run the same scripts with their own SDC.
+# First repair round on the routed and filled database, with the
+# parasitics that sign-off extracted from it, routing only what changed.
+# It also takes registers off clock trunks and splits slow clock nets. The
+# settings can be given on make's command line or in a settings file
+# (ECO_SETTINGS), so the later rounds run the same scripts with their own.
 ECO_INPUT ?= $(BUILD)/6_1_fill.odb
 ECO_PARASITICS ?= $(BUILD)/signoff_parasitics/parasitics
 ECO_TCL := flow/eco.tcl flow/eco_settings.tcl flow/eco_session.tcl flow/eco_repair.tcl flow/eco_shift.tcl \
   flow/eco_route.tcl flow/eco_figures.tcl flow/clock_repair.tcl flow/extract_spef.tcl flow/route_edits.tcl flow/route_retry.tcl
 $(STAMPS)/eco: $(STAMPS)/fill $(ECO_TCL) $(BACKEND_TCL) flow/eldorado_bac.sdc flow/eldorado_bac_shift.sdc FORCE
 	$(stamp)
-$(BUILD)/6_2_eco.odb: export ECO_INPUT := $(ECO_INPUT)
-$(BUILD)/6_2_eco.odb: export ECO_PARASITICS := $(ECO_PARASITICS)
-$(BUILD)/6_2_eco.odb: export ECO_OUTPUT := $(BUILD)/6_2_eco
+$(BUILD)/6_2_eco.odb: private export ECO_INPUT := $(ECO_INPUT)
+$(BUILD)/6_2_eco.odb: private export ECO_PARASITICS := $(ECO_PARASITICS)
+$(BUILD)/6_2_eco.odb: private export ECO_OUTPUT := $(BUILD)/6_2_eco
 $(BUILD)/6_2_eco.odb: $(STAMPS)/eco $(ECO_INPUT) $(ECO_PARASITICS)/ss_100C_1v60.spef
 	$(call run_stage,6_2_eco,eco)
 
-.PHONY: eco
+.PHONY: eco eco-2
 eco: $(BUILD)/6_2_eco.odb
 
-# Final database, DEF, netlist and parasitics
-$(STAMPS)/finish: $(STAMPS)/eco flow/finish.tcl flow/extract.tcl FORCE
+# Parasitics of the first round's result as sign-off extracts them
+$(BUILD)/signoff_parasitics_2/parasitics/ss_100C_1v60.spef: $(BUILD)/6_2_eco.odb signoff/eldorado_bac.toml
+	signoff run signoff/eldorado_bac.toml --only parasitics -D stage=6_2_eco --out $(BUILD)/signoff_parasitics_2 -j 3
+
+# Second repair round on them, with the clock tree left as the first round
+# left it: the first round times the clock nets and new segments that it
+# edits on estimates, and this round sees their extracted wires. Its
+# settings are flow/eco_round_2.tcl.
+$(STAMPS)/eco_2: $(STAMPS)/eco flow/eco_round_2.tcl FORCE
 	$(stamp)
-$(BUILD)/6_final.odb: export FINISH_INPUT := 6_2_eco
-$(BUILD)/6_final.odb: export FINISH_OUTPUT := 6_final
-$(BUILD)/6_final.odb: $(STAMPS)/finish $(BUILD)/6_2_eco.odb
+$(BUILD)/6_3_eco.odb: $(STAMPS)/eco_2 $(BUILD)/6_2_eco.odb $(BUILD)/signoff_parasitics_2/parasitics/ss_100C_1v60.spef
+	@mkdir -p $(LOGS)
+	@echo "6_3_eco: started"
+	@start=$$(date +%s); \
+	  ECO_SETTINGS=flow/eco_round_2.tcl $(OPENROAD) flow/eco.tcl >$(LOGS)/6_3_eco.log 2>&1 \
+	    || { echo "6_3_eco: failed, see $(LOGS)/6_3_eco.log"; tail -5 $(LOGS)/6_3_eco.log; exit 1; }; \
+	  echo "6_3_eco $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+
+eco-2: $(BUILD)/6_3_eco.odb
+
+# Final database, DEF, netlist and parasitics
+$(STAMPS)/finish: $(STAMPS)/eco_2 flow/finish.tcl flow/extract.tcl FORCE
+	$(stamp)
+$(BUILD)/6_final.odb: private export FINISH_INPUT := 6_3_eco
+$(BUILD)/6_final.odb: private export FINISH_OUTPUT := 6_final
+$(BUILD)/6_final.odb: $(STAMPS)/finish $(BUILD)/6_3_eco.odb
 	$(call run_stage,6_final,finish)
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 

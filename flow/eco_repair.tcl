@@ -22,9 +22,13 @@ if {$eco_clock_slew > 0} {
 }
 
 # Repair slew and capacitance until a pass leaves no fewer violations
+set design_options [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin]
+if {$eco_max_wire_length > 0} {
+  lappend design_options -max_wire_length $eco_max_wire_length
+}
 set count [eco_electrical]
 for {set pass 1} {$pass <= $eco_design_passes} {incr pass} {
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_design {*}$design_options
   set previous $count
   set count [eco_electrical]
   puts "eco: repair_design pass $pass left $count slew, capacitance and fanout violations"

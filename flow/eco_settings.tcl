@@ -44,6 +44,9 @@ set eco_shift_sdc [eco_setting shift_sdc flow/eldorado_bac_shift.sdc]
 set eco_slew_margin [eco_setting slew_margin 20]
 set eco_cap_margin [eco_setting cap_margin 10]
 set eco_design_passes [eco_setting design_passes 3]
+# Longest wire between buffers that repair_design leaves, in um; 0 leaves
+# the bound to repair_design
+set eco_max_wire_length [eco_setting max_wire_length 0]
 set eco_setup_margin [eco_setting setup_margin 0.05]
 set eco_hold_margin [eco_setting hold_margin 0.05]
 set eco_shift_hold_margin [eco_setting shift_hold_margin 0.05]

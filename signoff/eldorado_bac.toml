@@ -2,8 +2,8 @@
 include = "signoff/eldorado_bac.limits.toml"
 design = "design.json"
 
-# The flow also extracts the filled database ahead of its repair round
-# (-D stage=6_1_fill)
+# The flow also extracts the filled database and the first round's result
+# ahead of its two repair rounds (-D stage=6_1_fill, -D stage=6_2_eco)
 [vars]
 stage = "6_final"
 
