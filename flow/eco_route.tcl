@@ -11,6 +11,12 @@ read_db $edited
 read_constraints $eco_sdc
 set_wire_models
 
+# Every edited net needs its guides, or the detailed router leaves it open
+set unguided [lmap net [eco_unguided_nets] { $net getName }]
+if {[llength $unguided]} {
+  utl::error FLW 83 "[llength $unguided] nets have neither wires nor guides: [join $unguided {, }]"
+}
+
 # Route the nets without wires. A pin without an access point stops the
 # router; the wires of its net are dropped and the session ends with code
 # 3, so that the round starts the route again on a fresh database.
@@ -42,6 +48,17 @@ for {set round 1} {$round <= 2} {incr round} {
   set violations [detailed_route_num_drvs]
 }
 set antennas [check_antennas -report_file $eco_reports/$eco_name.antenna.rpt]
+
+# Stop on any net of two pins or more that the route left without wires
+set open {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open [$net getName] }
+}
+if {[llength $open]} {
+  utl::error FLW 84 "[llength $open] nets have no wires after detailed routing: [join $open {, }]"
+}
+puts "eco: every net of two pins or more has its wires"
 
 # Fill the empty sites, connect supplies and check
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

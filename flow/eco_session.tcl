@@ -189,4 +189,52 @@ proc eco_legalize {before masters known} {
   puts "eco: placement legal, [llength $known] tie cells of the input inside padding as before"
   puts "eco: wires of [drop_changed_wires $before] nets dropped"
   global_route -end_incremental
+  eco_route_unguided
+}
+
+# Signal and clock nets with two pins or more that have neither wires nor
+# global-route guides, which the detailed router would leave open
+proc eco_unguided_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} { lappend nets $net }
+  }
+  return $nets
+}
+
+# The incremental global route can leave a net that the repairs edited
+# without guides: in one trial a scan-enable net that repair_design had
+# buffered was left so and stayed open after detailed routing. Such a net
+# is rebuilt as a new net of the same name and pins, which the incremental
+# route then sees, and the session stops if any is still left.
+proc eco_route_unguided {} {
+  set nets [eco_unguided_nets]
+  if {![llength $nets]} return
+  set block [ord::get_db_block]
+  set names [lmap net $nets { $net getName }]
+  puts "eco: the incremental global route left [llength $nets] nets without guides: [join $names {, }]"
+  global_route -start_incremental
+  foreach name $names {
+    set old [$block findNet $name]
+    set new [odb::dbNet_create $block ${name}_eco_rebuilt]
+    $new setSigType [$old getSigType]
+    foreach iterm [$old getITerms] {
+      $iterm disconnect
+      $iterm connect $new
+    }
+    foreach bterm [$old getBTerms] {
+      $bterm disconnect
+      $bterm connect $new
+    }
+    odb::dbNet_destroy $old
+    $new rename $name
+  }
+  global_route -end_incremental
+  set left [lmap net [eco_unguided_nets] { $net getName }]
+  if {[llength $left]} {
+    utl::error FLW 82 "[llength $left] nets still have no guides: [join $left {, }]"
+  }
+  puts "eco: [llength $names] nets rebuilt and routed globally"
 }

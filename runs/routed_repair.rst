@@ -83,3 +83,48 @@ Open: the first round of this stage repairs with the placement estimate on
 every edited net, so the clock nets that it edits are timed on estimates
 until the route. A second round would repair them on their extracted
 wires; none was run on the base.
+
+Third trial: a second round on the first round's result
+--------------------------------------------------------
+
+The final database of 07:40 (the first round's result, finished) was given
+a second round by hand, on sign-off's parasitics of that database
+(``build/eco/base_signoff``), with the clock tree left as it was
+(``ECO_CLOCK_SLEW=0``), at 3 threads, twice side by side: once with the
+round's settings as they were (A), and once with wires between buffers
+held to 500 um (B, ``ECO_MAX_WIRE_LENGTH=500``). Figures are the round's
+own, on its own extraction of the result.
+
+In A, repair_design found the 99 nets over its target (0.4 ns at ss) and
+resized 42 drivers, but left the nets of the five worst: their drivers are
+already ``buf_16``, and repair_design buffers a wire only past its own
+bound, which it printed in B as 4,206 um. The estimates read the 705 um
+net into ``sram4_addr0_6_pin_buffer`` at 0.263 ns of slew and 0.152 pF; the
+extraction reads 0.617 ns, 0.213 pF and 1,847 ohm, against 0.5 ohm/um of
+the estimates' layers. B buffered the 403 wires over 500 um::
+
+  A: [INFO RSZ-0034] Found 99 slew violations.
+  A: [INFO RSZ-0038] Inserted 19 buffers in 57 nets.
+  B: [WARNING RSZ-0065] max wire length less than 4206u increases wire delays.
+  B: [INFO RSZ-0037] Found 403 long wires.
+  B: [INFO RSZ-0038] Inserted 421 buffers in 437 nets.
+
+=========================  ===============  ==============  ===============
+Database of 07:40          input            A: as before    B: 500 um wires
+=========================  ===============  ==============  ===============
+setup WNS at ss            2.256 ns         2.256 ns        2.160 ns
+hold WNS at ss / ff        0.124 / -0.020   0.300 / 0.050   0.275 / 0.038
+slew misses at ss          23               11              0
+cells added / resized      --               36 / 42         438 / 42
+nets rerouted              --               177             571
+new antenna diodes         --               3               46
+DRC after route, antennas  0, 0             0, 0            0, 0
+run time (3 threads)       --               40 min          57 min
+=========================  ===============  ==============  ===============
+
+Both close hold, since neither edits a clock net. Only B closes slew. The
+flow therefore runs a second round after the first (``make eco-2``,
+settings in ``flow/eco_round_2.tcl``): sign-off's parasitics of the first
+round's result, the clock tree as it stands, and wires held to 500 um. The
+first round stays as it was, since its clock repair is what keeps the
+clock-pin slew at tt within its limit.

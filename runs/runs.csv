@@ -25,3 +25,5 @@ final_0616,04:11,6_1_fill,0.838,0.000,0.045,2.417,,0,,"whole sign-off run: 25 pa
 eco_first,04:11,6_2_eco (clock split among sinks),,,,1.455,,0,,"hold -0.470 ns ss and -0.232 ns ff: split copies on clock-gate outputs, 1.04 ns of slew"
 eco_0740,04:11,6_2_eco,0.590,0.000,-0.020,2.256,,0,2713027,"clock repair beside the buffer; 489 cells touched; hold -0.020 ns at ff on the round's own extraction"
 eco_tree_unchanged,04:11,6_2_eco (clock tree unchanged),0.752,0.000,0.054,2.382,,0,,"407 cells touched; clock-pin slew at tt left as it was"
+second_round_a,04:11,6_3_eco (by hand on the database of 07:40),,,0.050,2.256,,0,,"second round, clock tree unchanged: hold closed; 11 slew pins left on buf_16-driven nets of 700 to 830 um"
+second_round_b,04:11,6_3_eco (by hand on the database of 07:40),,,0.038,2.160,,0,,"second round with wires held to 500 um: 421 buffers in 437 nets; 0 slew misses, 0 antenna faults"
