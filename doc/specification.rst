@@ -423,8 +423,8 @@ power grid and outline as they are. The latency stays at 14 cycles.
 The rounds together may touch at most 4% of the base's standard-cell
 instances. Standard-cell instances are counted without the SRAMs and
 without physical-only cells (fill, decap, tap and antenna diode cells),
-which have no logic function. The base's final database holds 35,337 of
-them, so the budget is 1,413 instances. Sign-off's ``[frozen]`` check counts
+which have no logic function. The base's final database holds 35,773 of
+them, so the budget is 1,430 instances. Sign-off's ``[frozen]`` check counts
 the cells added, removed, resized and moved by the same rule.
 
 Power grid

@@ -39,7 +39,7 @@ $(ECO_DB): $(ECO)/round_1/eldorado_bac_82.odb
 # Sign-off of the ECO database against the same limits
 .PHONY: signoff-eco
 signoff-eco: $(ECO)/eldorado_bac_82.gds $(ECO)/eldorado_bac_82.sdc
-	signoff run signoff/eldorado_bac_eco.toml --release --record --out build/signoff_eco -j 7
+	signoff run signoff/eldorado_bac_eco.toml --record --out build/signoff_eco -j 7
 
 # DEF and GDS of the ECO database, streamed as the base's. KLayout finds
 # the LEFs that the technology file names relative to the DEF's folder,

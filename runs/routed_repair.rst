@@ -128,3 +128,24 @@ settings in ``flow/eco_round_2.tcl``): sign-off's parasitics of the first
 round's result, the clock tree as it stands, and wires held to 500 um. The
 first round stays as it was, since its clock repair is what keeps the
 clock-pin slew at tt within its limit.
+
+Trial B, finished and signed off whole as a preview (``signoff run
+signoff/eldorado_bac.toml --out build/signoff_preview -j 6``, in a build
+folder of its own), failed routing on one open net::
+
+  fail opens: 1 of 38520 signal nets open: net15120 (input_gate/gate_cell/SCE on li1 at 86.233 782.050 um does not reach place12639/A)
+
+``net15120`` is a scan-enable branch of 27 pins that repair_design had
+buffered (``wire15121``). The round's database after the functional repair
+held it without wires and without guides, the only such net among 997
+nets without wires: the incremental global route had not routed it, and
+the detailed router left it open with 0 violations. Taking one of its pins
+off and back did not make the incremental route see it (``rerouting 0
+nets``); rebuilt as a new net of the same name and pins, it got 52 guides.
+The round now does this for every net that the incremental route leaves
+without guides (``eco_route_unguided`` in ``flow/eco_session.tcl``), and
+the route session stops if a net has neither wires nor guides before the
+route (FLW-83), or no wires after it (FLW-84). Both conditions were seen
+on trial B's databases: the edited database of the round lists
+``net15120`` as the one net without guides, and its result as the one net
+without wires.
