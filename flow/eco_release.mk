@@ -32,8 +32,14 @@ $(ECO)/round_1/eldorado_bac_82.odb: $(BUILD)/6_final.odb $(ECO)/eldorado_bac_82.
 	  || { echo "eco: round 1 failed, see $(@D)/round.log"; tail -5 $(@D)/round.log; exit 1; }
 	@tail -4 $(@D)/round.log
 
-# ECO database, the last round's
-$(ECO_DB): $(ECO)/round_1/eldorado_bac_82.odb
+# ECO database: a copy of the base's final database after the rounds of
+# ECO_ROUNDS, in order. The base of the release build meets 82 MHz at
+# every corner as it stands (runs/release_1_0.rst), so the sequence is
+# empty and the copy is the base's own; ECO_ROUNDS=1 runs round 1 on it,
+# as the earlier base needed (runs/eco_82.rst).
+ECO_ROUNDS ?=
+ECO_LAST := $(if $(strip $(ECO_ROUNDS)),$(ECO)/round_$(lastword $(ECO_ROUNDS))/eldorado_bac_82.odb,$(BUILD)/6_final.odb)
+$(ECO_DB): $(ECO_LAST)
 	cp $< $@
 
 # Sign-off of the ECO database against the same limits
