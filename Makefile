@@ -40,9 +40,9 @@ endef
 $(STAMPS)/views: scripts/sram_views.sh FORCE
 	$(stamp)
 
-$(BUILD)/views/$(SRAM).lib: $(STAMPS)/views
+$(BUILD)/views/$(SRAM).lib $(BUILD)/views/$(SRAM).lef &: $(STAMPS)/views
 	scripts/sram_views.sh $(BUILD)/views
-	@touch $@
+	@touch $(BUILD)/views/$(SRAM).lib $(BUILD)/views/$(SRAM).lef
 
 # Synthesis
 RTL := $(sort $(wildcard rtl/*.sv))

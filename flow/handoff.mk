@@ -84,6 +84,11 @@ build/handoff/$(1)/eldorado_bac_ir.rpt: build/handoff/$(1)/eldorado_bac_ss_100C_
 	$$(call handoff_run,build/handoff/$(1),ir,handoff_ir,$$($(1)_ENV) HANDOFF_SDC=$(4))
 endef
 
-$(eval $(call handoff_views,$(HANDOFF_BASE_NAME),$(HANDOFF_BASE_DB),$(HANDOFF_BASE_GDS),flow/eldorado_bac.sdc,flow/eldorado_bac_shift.sdc,handoff))
+$(eval $(call handoff_views,$(HANDOFF_BASE_NAME),$(HANDOFF_BASE_DB),$(HANDOFF_BASE_GDS),flow/eldorado_bac.sdc,flow/eldorado_bac_shift.sdc,handoff-base))
 
 include flow/eco_release.mk
+
+# Views of both revisions
+.PHONY: handoff
+handoff: handoff-base handoff-eco
+
