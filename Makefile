@@ -163,7 +163,8 @@ own-checks: $(BUILD)/3_3_detail_place.odb
 
 # Every stage from a clean checkout, then side by side the whole sign-off
 # runs of the base and of the 82 MHz database, which record their figures
-# in runs/signoff.csv, and the project's own checks on the final database.
+# in runs/signoff.csv, and the project's own checks on the final database
+# and on the ECO's changes.
 # -k lets each go on when another fails.
 .PHONY: signoff signoff-base own-final release
 signoff:
@@ -172,11 +173,12 @@ signoff:
 signoff-base: $(BUILD)/6_final.gds
 	signoff run signoff/eldorado_bac.toml --record --out build/signoff_full -j 7
 
-own-final: $(BUILD)/6_final.odb
+own-final: $(BUILD)/6_final.odb $(ECO_DB)
 	$(MAKE) --no-print-directory check-floorplan-final
 	tests/fourstate.sh
 	tests/gate_activity.sh
 	tests/scan_shift.sh $(BUILD)/6_final.odb
+	tests/eco_touched.sh $(BUILD)/6_final.odb $(ECO_DB)
 
 # Release runs of both configurations, side by side, once runs/signoff.csv
 # holds the figures that make signoff recorded: every check with the

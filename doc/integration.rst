@@ -10,15 +10,24 @@ the scan pins are on the south edge.
 Hand-off views
 --------------
 
-Two revisions ship, and both come from the same netlist and layout. The base
-database is signed off at 79 MHz. The 82 MHz database is the base after the
-timing ECO rounds in ``eco/``, which may only resize, buffer, clone or move
-standard cells. Its registers, pins, SRAMs, power grid and outline are those
-of the base, so you can exchange the two in the floorplan of the chip.
+Two revisions ship. The base database is signed off at 79 MHz. The 82 MHz
+revision is the base after the timing ECO rounds in ``eco/``, which may only
+resize, buffer, clone or move standard cells; its registers, pins, SRAMs,
+power grid and outline are those of the base, so you can exchange the two
+in the floorplan of the chip. In release 1.0 the base already meets the
+82 MHz period at every corner, so the ECO runs no round and the 82 MHz
+database is the base's own layout and netlist. The two revisions then
+differ only in their constraints: the 82 MHz functional SDC has a pixel
+period of 12.195 ns, and every bound that follows from the period with it,
+and its timing reports are written from that SDC. Its timing models come
+out the same as the base's, since their arcs do not depend on the period. The port
+budgets in ns, the shift SDC and every other view are the same. The 82 MHz
+database meets every sign-off limit at 12.195 ns, but it is not signed off
+in release 1.0, because sign-off's frozen check can't compare a database
+with itself (README, Open).
 
 ``make handoff`` writes the base's views under ``build/handoff/eldorado_bac/``
-and ``make handoff-eco`` those of the 82 MHz database under
-``build/handoff/eldorado_bac_82/``:
+and those of the 82 MHz database under ``build/handoff/eldorado_bac_82/``:
 
 ========================================  ===========================================
 file                                      content
@@ -43,14 +52,14 @@ scan ports from the shift SDC. The SRAMs have typical views only: every path
 through an SRAM, at every corner, is an estimate that rests on the typical
 model with 10% of derate each way. The LEF carries no antenna values.
 
-The block draws 82.5 mW on the bench's workload at ss (84.1 mW at 82 MHz),
+The block draws 83.0 mW on the bench's workload at ss (84.5 mW at 82 MHz),
 and its static IR drop from the met5 pins at its west and east edges is
-0.68% of the supply on the worse rail (10.9 mV), against a 2.5% limit
-(whole sign-off runs of runs/final_signoff.rst and runs/eco_82.rst). Your
-grid's drop to those pins adds to it, so leave the block that share of your
-own budget. Both figures are estimates, since the SRAMs' power comes from
-their typical view. Fill the block's area with your own metal fill; the
-block's GDS holds fill cells only.
+0.68% of the supply on the worse rail (10.9 mV; 0.70% and 11.2 mV at
+82 MHz), against a 2.5% limit (whole sign-off runs of
+runs/release_1_0.rst). Your grid's drop to those pins adds to it, so leave
+the block that share of your own budget. Both figures are estimates, since
+the SRAMs' power comes from their typical view. Fill the block's area with
+your own metal fill; the block's GDS holds fill cells only.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, which the top must allow for:
@@ -58,9 +67,11 @@ registers, which the top must allow for:
 =========== ========= ========= =========
 clock       ss        tt        ff
 =========== ========= ========= =========
-``pix_clk`` 4.46 ns   2.52 ns   1.68 ns
-``cfg_clk`` 2.28 ns   1.28 ns   0.86 ns
+``pix_clk`` 4.47 ns   2.53 ns   1.68 ns
+``cfg_clk`` 2.27 ns   1.28 ns   0.86 ns
 =========== ========= ========= =========
+
+These arrivals are the same in both revisions and both modes.
 
 Clocks and resets
 -----------------

@@ -1,5 +1,71 @@
-82 MHz timing ECO, round 1
-==========================
+82 MHz timing ECO
+=================
+
+Release build: no round
+-----------------------
+
+The base's final database of the release build (runs/release_1_0.rst)
+meets the 82 MHz period at every corner in both modes as it stands, so the
+ECO runs no round: ``ECO_ROUNDS`` is empty in ``flow/eco_release.mk``, and
+``build/eco/eldorado_bac_82.odb`` is a copy of ``build/flow/6_final.odb``.
+The 82 MHz revision is the base's layout and netlist under the 82 MHz
+functional SDC (``eco/eldorado_bac_82_sdc.patch``), and the base RTL,
+scripts and SDC are unchanged.
+
+The whole run of ``signoff/eldorado_bac_eco.toml`` on that copy
+(runs/release_1_0.rst) passes every check that judges the database at
+12.195 ns, at every corner in both modes:
+
+==============================  ===============  ===============
+Figure, whole run               base, 79 MHz     ECO database, 82 MHz
+==============================  ===============  ===============
+period                          12.658 ns        12.195 ns
+setup WNS at ss / tt / ff       +2.084 / +4.433  +1.621 / +4.202
+                                / +4.791 ns      / +4.559 ns
+hold WNS at ff / tt             +0.038 / +0.089  +0.038 / +0.089
+port registers, pix_clk at ss   0.405 ns         0.405 ns
+clock-pin slew at tt            136 ps           136 ps
+slew misses at ss               0                0
+power, workload at ss           83.0 mW          84.5 mW
+static IR drop, worse rail      0.68% (10.9 mV)  0.70% (11.2 mV)
+latency                         14 cycles        14 cycles
+cells touched                                    0 of 35,773
+checks passed                   29               28
+==============================  ===============  ===============
+
+The ECO run fails only two checks, and neither on a figure of the
+database. The frozen check stops with ``frozen.start is the final layout
+itself``, since the ECO database is the base's own, and the goal on the
+cells touched has no figures without it. Both stand in
+``signoff/pending`` as 'tool:' rows, and ``tests/eco_touched.sh`` counts
+the changes in their place: 0 added, 0 removed, 0 resized and 0 moved of
+35,773 standard cells, with no flop, latch or clock gate changed and the
+eight SRAMs in place. The script fails as it must on a cell list with one
+flop removed and 1,500 cells resized. The touched count of the release is
+therefore 0 in all, from 0 rounds.
+
+With ``scan_en`` and ``scan_mode`` left free, as the flow times them, the
+final database reads +0.375 ns of setup at ss at 79 MHz
+(``build/flow/logs/6_final.log``), on a path into a scan enable pin. At
+12.195 ns that path would miss by about 0.09 ns, but no mode runs it: the
+functional mode holds both scan controls at 0, and the shift mode runs at
+25 MHz.
+
+Round 1 on this base
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-eco ECO_ROUNDS=1`` runs round 1 on the release base. On the
+earlier build of the same commits it printed, on sign-off's parasitics of
+the base at 12.195 ns, ``before functional slow.setup_wns 1.692`` with
++4.559 ns at ff, hold +0.038 ns at ff and 0 slew misses, and then stopped
+inside ``repair_timing`` with GRT-0703 from the incremental global route.
+That build's log was not kept, and the round was not run again in this
+build. Since the base passes without it, the round is not in the path to
+the ECO database; the stop stays a listed weakness of ``eco/round_1.tcl``
+on a database that needs no repair.
+
+Round 1 on the database of 07:40
+--------------------------------
 
 The base's final database of 07:40 meets the 82 MHz pixel period with
 room: at 12.195 ns the round's own figures on sign-off's parasitics of the

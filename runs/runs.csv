@@ -27,3 +27,9 @@ eco_0740,04:11,6_2_eco,0.590,0.000,-0.020,2.256,,0,2713027,"clock repair beside 
 eco_tree_unchanged,04:11,6_2_eco (clock tree unchanged),0.752,0.000,0.054,2.382,,0,,"407 cells touched; clock-pin slew at tt left as it was"
 second_round_a,04:11,6_3_eco (by hand on the database of 07:40),,,0.050,2.256,,0,,"second round, clock tree unchanged: hold closed; 11 slew pins left on buf_16-driven nets of 700 to 830 um"
 second_round_b,04:11,6_3_eco (by hand on the database of 07:40),,,0.038,2.160,,0,,"second round with wires held to 500 um: 421 buffers in 437 nets; 0 slew misses, 0 antenna faults"
+release_grt,release,5_1_global_route,0.037,0.000,0.099,1.890,60,,,"release build from a clean checkout at 3dadead, 8 threads; 60 overflow in the final congestion report (58 in grt_0411), routed to 0 violations; 60 slew violations on global-route parasitics; 349 s"
+release_drt,release,5_2_detail_route,,,,,,0,,"0 violations and 0 antenna violations; 1201 s"
+release_eco_1,release,6_2_eco,0.590,0.000,-0.020,2.256,,0,,"same figures as eco_0740: 489 cells touched, 23 slew misses on the round's own extraction"
+release_eco_2,release,6_3_eco,0.375,0.000,0.038,2.159,,0,,"second round on sign-off's parasitics: 482 cells touched, 0 slew misses, 0 antenna faults, net15120 rebuilt"
+release_final,release,6_final (signoff_full),0.375,0.000,0.038,2.084,,0,384307,"whole run at 608148b: SIGNOFF PASS, 29 checks; 45.7% utilization"
+release_82,release,ECO database (signoff_eco),,,0.038,1.621,,0,384307,"copy of the base at 12.195 ns, 0 rounds: 28 checks pass; frozen and eco_touched_pct fail (tool rows)"

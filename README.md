@@ -6,91 +6,98 @@ same-color binning leaves, resamples every pixel from nine same-color
 neighbours with phase-compensating coefficients, and blends in a five-sample
 median wherever a detector sees aliasing. It is one flat sky130hd block with
 eight `sky130_sram_2kbyte_1rw1r_32x512_8` line buffers, built for a 79 MHz
-pixel clock and a 20 MHz register port.
+pixel clock and a 20 MHz register port, with an 82 MHz revision made by a
+timing ECO on the routed database.
 
 ![routed layout](runs/eldorado_bac_routed.png)
 
+## Release 1.0
+
+Release 1.0 is not named yet: its release runs (`make release`) run on
+the commit that records the whole runs below.
+
 ## Status
 
-The block is not signed off. The RTL is frozen (specification, RTL freeze
-and outline), and the layout is built on the frozen outline of 3,896.4 x
-1,558.56 um. The base figures below come from commit d2870e9: the flow
-from the placement of 04:11 (the clock tree and routing were repeated from
-the tree at commit 9e6e6bf) through the routed repair round to the final
-database of 07:40, and the whole run `signoff run signoff/eldorado_bac.toml
---record` on it (runs/final_signoff.rst). The 82 MHz figures come from the
-first ECO round on that database and the whole run of
-`signoff/eldorado_bac_eco.toml` on its result (runs/eco_82.rst). Every miss
-is a row of `signoff/pending` with its figure and cause.
+The base figures come from `make signoff` on a clean checkout at commit
+608148b (runs/release_1_0.rst), whose stages are those of commit 3dadead:
+the whole run `signoff run signoff/eldorado_bac.toml --record` gives
+SIGNOFF PASS for `eldorado_bac`, 29 checks passed. The 82 MHz figures come
+from the whole run of `signoff/eldorado_bac_eco.toml` in the same build.
 
 Closed:
 
-- In the base's whole run 27 checks pass, among them drc, lvs, routing,
-  antenna, ir, grid, macros, clocks (port registers within 0.403 ns of the
-  mean at ss, clock-pin slew at tt 136 ps), constrained, exceptions, sdc,
-  equiv, gatesim, crossings, bench, coverage, mutants and goals (the die
-  area of the frozen outline). Setup passes at every corner, with +2.256 ns
-  at ss.
-- The 82 MHz revision: round 1 touched 97 standard cells (0.27% of the
-  4% budget) with no flop added or removed, and its whole run passes 27
-  checks, among them slack at every corner in both modes (+1.793 ns setup
-  at ss, +0.050 ns hold at ff), equiv, frozen, clocks, drc, lvs and goals
-  (period 12.195 ns, latency 14 cycles, cells touched). Its power and IR
-  checks stopped because the workload ran at the base's period; with the
-  workload at 12.195 ns, `--only power,ir` passes (runs/eco_82.rst).
+- Base sign-off at 79 MHz on the frozen outline of 3,896.4 x 1,558.56 um:
+  every check passes, among them slack at every corner in both modes
+  (+2.084 ns setup at ss, +0.038 ns hold at ff), electrical (0 slew misses),
+  clocks (port registers within 0.405 ns of the mean at ss, clock-pin slew
+  at tt 136 ps), ir, grid, drc, lvs, routing, antenna, equiv, gatesim,
+  crossings, bench, coverage, mutants and goals.
 - Shift-mode hold needs 115 delay cells, against 2,395 before: the shift
   SDC gives the functional D inputs of paths between the two clocks no hold
   check, and every scan link keeps its own (runs/frozen_outline.rst).
-- The routed repair round (`make eco`) converges: on the database of 06:16
-  it touched 489 cells and routed to 0 violations and 0 antenna faults in
-  27 minutes (runs/routed_repair.rst).
+- The routed repair converges in two rounds on sign-off's parasitics: the
+  first touched 489 cells and left hold -0.020 ns at ff and 23 slew misses,
+  the second, with wires between buffers held to 500 um, touched 482 and
+  left none (runs/routed_repair.rst, runs/release_1_0.rst).
+- The 82 MHz revision needs no ECO round: the base meets 12.195 ns at every
+  corner (+1.621 ns setup at ss, +0.038 ns hold at ff), so the ECO database
+  is the base's own and 0 of the 1,430 cells of the 4% budget are touched,
+  with no flop changed and the latency at 14 cycles (runs/eco_82.rst).
 - The second bench binds a checker to every SRAM, which catches the read
   select stuck on (mutant 101): 20 of 20 control mutants are caught. Review
   case C-2 has its bench run (`long_interval`).
 - The project's own checks pass on the final database: `tests/fourstate.sh`,
-  `tests/gate_activity.sh`, `tests/scan_shift.sh` and `make
-  check-floorplan-final` (45.5% utilization), and `make check-floorplan`
-  on the placed database with its tree (45.3%), each also shown failing on
-  its bad input.
+  `tests/gate_activity.sh`, `tests/scan_shift.sh`, `tests/eco_touched.sh`
+  and `make check-floorplan-final` (45.7% utilization), and `make
+  check-floorplan` on the placed database with its tree, each also shown
+  failing on its bad input.
+- `make handoff` builds all 16 views of each database (not committed;
+  excerpts in runs/release_1_0.rst).
 
 Open:
 
-- Hold at ff, both modes: 4 endpoints miss by up to 0.020 ns (32 ps in
-  all), scan links into `g_lane[0].detector`. The repair round timed the
-  clock nets that it had just edited on estimates, and only a second round
-  sees their routed wires. The first 82 MHz round repairs them.
-- Slew at ss, both modes: 23 pins over 0.5 ns (worst 0.617 ns) on five
-  long nets into SRAM pin buffers and a configuration decoder, 18 of the
-  pins being the nets' own antenna diodes, and 11 of them on the 82 MHz
-  database. The repair round's estimates read about half the extracted
-  capacitance of such nets.
-- `make handoff` and `make handoff-eco` built all 16 views of each
-  database (not committed). `signoff run --release` was not run and release
-  1.0 is not named, since neither database passes sign-off.
+- The ECO run fails `frozen` (`frozen.start is the final layout itself`)
+  and the goal `eco_touched_pct`, which takes its figures from that check.
+  The sign-off command can't compare an ECO database that is the base's own
+  layout, so both are 'tool:' rows of `signoff/pending`, and
+  `tests/eco_touched.sh` stands in (0 of 35,773 cells touched). The 82 MHz
+  revision is therefore not signed off, and its release run is not a pass.
+- ECO round 1 (`eco/round_1.tcl`, `ECO_ROUNDS=1`) stopped with GRT-0703
+  inside `repair_timing` on this base, in an earlier build of the same
+  commits whose log was not kept. It is not in the path to either
+  database.
+- The scan chains are stitched by location and were not reordered to keep
+  links inside one gated clock branch. Hold passes without it.
+- The drc check leaves density out and treats the SRAMs as black boxes, as
+  does lvs.
 
 ## Targets and results
 
-Base figures come from the whole run on the final database of 07:40
-(commit d2870e9), 82 MHz figures from the whole run on the first ECO
-round's database (runs/eco_82.rst).
+Base figures: whole run `signoff_full`; 82 MHz figures: whole run
+`signoff_eco`; both in the build at commit 608148b (runs/release_1_0.rst).
 
 | target | specification | base, 79 MHz | 82 MHz revision |
 |---|---|---|---|
-| throughput | 2 pixels a cycle | 2.000 | same netlist |
-| latency beyond two row periods | at most 17 cycles, constant | 14 in every run | 14 (goal) |
-| line and branch coverage | 90% | 99.3% and 99.1% | same bench |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same bench |
-| cells | about 25,400 planned, 51,000 at most | 25,371 after synthesis | 25,371 |
+| throughput | 2 pixels a cycle | 2 | 2 |
+| latency beyond two row periods | at most 17 cycles, constant | 14 in every run | 14 in every run |
+| line and branch coverage | 90% | 99.3% and 99.1% | the same bench |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | the same bench |
+| cells | about 25,400 planned, 51,000 at most | 25,363 after synthesis | the same netlist |
 | die area | 6,070,000 to 6,075,000 um2 | 6,072,773 um2 (3,896.4 x 1,558.56 um) | unchanged |
-| utilization | 46% within 1 point | 45.3% placed with the tree, 45.5% routed | 45.6% |
-| setup at ss 1.60 V 100 C | no negative slack | +2.256 ns at 12.658 ns | +1.793 ns at 12.195 ns |
-| hold, func and shift | no negative slack | -0.020 ns at ff, 4 endpoints (pending) | +0.050 ns at ff |
-| port registers against the mean | 0.5 ns at ss | 0.403 ns | 0.399 ns |
+| utilization | 46% within 1 point | 45.7% routed | 45.7% |
+| setup at ss 1.60 V 100 C | no negative slack | +2.084 ns at 12.658 ns | +1.621 ns at 12.195 ns |
+| hold, func and shift | no negative slack | +0.038 ns at ff, +0.089 ns at tt | +0.038 ns at ff, +0.089 ns at tt |
+| port registers against the mean | 0.5 ns at ss | 0.405 ns | 0.405 ns |
 | clock-pin slew at tt | 150 ps | 136 ps | 136 ps |
-| slew at ss | 0.5 ns | 23 pins over, worst 0.617 ns (pending) | 11 pins over, worst 0.617 ns (pending) |
-| static IR drop | 2.5% per rail | 0.68% (10.9 mV) | passes (`--only power,ir`) |
+| slew at ss | 0.5 ns | 0 pins over | 0 pins over |
+| power, workload at ss (estimate) | | 83.0 mW | 84.5 mW |
+| static IR drop (estimate) | 2.5% per rail | 0.68% (10.9 mV) | 0.70% (11.2 mV) |
 | routing, DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | clean (the same) |
-| ECO cells touched | at most 4% of 35,337 | | 97 (36 added, 42 resized, 19 moved), 0.27% |
+| ECO cells touched | at most 4% of 35,773 | | 0 in 0 rounds (`tests/eco_touched.sh`; frozen check open, tool) |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL on frozen and goals, listed as 'tool:' rows |
+
+Power and IR rest on the SRAMs' typical-only model, and so does every path
+through an SRAM: they are estimates.
 
 ## Repository
 
@@ -98,21 +105,26 @@ round's database (runs/eco_82.rst).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | the project's own checks: four-state, clock-gate activity, scan shift |
-| `flow/` | ORFS synthesis settings, constraints and one Tcl script per stage |
+| `tests/` | the project's own checks: four-state, clock-gate activity, scan shift; their bad inputs in `tests/cases/` |
+| `flow/` | ORFS synthesis settings, constraints and one Tcl script per stage, the routed repair rounds and the hand-off sessions |
+| `eco/` | the 82 MHz constraint patch and the ECO round scripts |
 | `scripts/` | run-time SRAM views and the floorplan and scan target check |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface, integration notes and design review |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
 
 ## Tools
 
 The build needs these installed tools: `signoff` (the sign-off command, which
-judges every result), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
-Icarus Verilog, KLayout, GNU patch, and the sky130A PDK with its SRAM macros under
-`$PDK_ROOT`. Make `build/` a link to a folder of your own outside the checkout
-before the first build, for example
-`ln -s /var/cache/eldorado_bac/build build`.
+judges every result; only its SIGNOFF PASS signs a database off),
+OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
+KLayout, GNU patch, and the sky130A PDK with its SRAM macros under
+`$PDK_ROOT`. Make `build/` a link to a folder of your own outside the
+checkout before the first build, for example
+`ln -s /var/cache/eldorado_bac/build build`. Every flow stage runs at 8
+threads (`NUM_THREADS` in the Makefile), since results repeat exactly only
+at a fixed thread count. A stage is rebuilt when the content of one of its
+inputs changes (`build/flow/stamps/`).
 
 ## Commands
 
@@ -121,16 +133,17 @@ before the first build, for example
 | `make ci` | the test command: RTL checks, the flow through the clock tree, the floorplan check, the early sign-off run and the own checks |
 | `make synth`, `make floorplan`, `make place` | ORFS synthesis, then the project's stages through detailed placement |
 | `make cts`, `make route` | clock tree with shift-mode hold repair, global and detailed routing |
-| `make eco`, `make finish`, `make gds` | fill, sign-off's extraction, the routed repair round, the final database and the GDS |
-| `make signoff` | every stage from a clean checkout, the whole sign-off runs of the base and the 82 MHz database, and the own checks |
-| `make signoff-eco` | the 82 MHz constraints, the ECO rounds in `eco/`, the ECO database's GDS and its whole sign-off run |
-| `make handoff`, `make handoff-eco` | GDS, LEF, netlist, SPEF and Liberty per corner, SDC per mode, timing and IR reports of each database |
+| `make eco`, `make eco-2`, `make finish`, `make gds` | fill and sign-off's extraction, the two routed repair rounds, the final database and its GDS |
+| `make signoff` | every stage from a clean checkout, the whole sign-off runs of the base and the 82 MHz database with `--record`, and the own checks on the final database |
+| `make signoff-base`, `make signoff-eco` | one of the two whole runs; `signoff-eco` first builds the 82 MHz constraints, the ECO rounds of `ECO_ROUNDS` (none by default) and the ECO database's GDS |
+| `make release` | `signoff run --release` on both configurations, side by side, against the recorded figures |
+| `make handoff` | GDS, LEF, netlist, SPEF and Liberty per corner, SDC per mode, timing and IR reports of both databases (`make handoff-base`, `make handoff-eco` for one) |
 | `make check-floorplan`, `make check-floorplan-final` | utilization, outline, keep-outs, pin sides, macro orientation, scan, layers and cell rails |
 | `tests/fourstate.sh`, `tests/gate_activity.sh`, `tests/scan_shift.sh` | the project's own checks |
 
-The test command is `make ci`. It now runs the flow through the clock tree,
+The test command is `make ci`. It runs the flow through the clock tree,
 since the floorplan check reads the placed database with its tree; on
-commit e2f586b, which stopped at placement, `.ci/run` took 53 minutes from
-a clean checkout with an empty HOME. `make signoff` writes
-`runs/signoff.csv`, the figures that the sign-off check `record` holds
-later runs to.
+commit 3dadead `.ci/run` took 31 minutes from a clean checkout with an
+empty HOME, on 15 cores beside another build. `make signoff` writes
+`runs/signoff.csv`, the figures that the `record` check of a release run
+holds both databases to.
