@@ -278,3 +278,31 @@ the kit's rules) and agree with sign-off's slack within 3 ps. The hand-off
 IR report is vectorless at an input activity of 0.1, so it reads more drop
 than sign-off's run on the bench's workload (0.68%); both are estimates.
 
+
+Release runs
+------------
+
+``make release`` at commit e023e87, which holds the figures of both whole
+runs in ``runs/signoff.csv`` and the two 'tool:' rows in
+``signoff/pending``, ran both configurations with ``--release`` side by
+side on the same build. Base, ``build/release_base``::
+
+  PASS  drc          3 of 3 items passed, 1960 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS eldorado_bac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+82 MHz, ``build/release_eco``::
+
+  ERROR frozen       0 of 1 items passed, 20 s
+          error run: frozen.start is the final layout itself [open: tool: frozen stops with ...]
+  ERROR goals        8 of 9 items passed, 0 s
+          error eco_touched_pct: this run measured no figure cells_added; ... [open: tool: the goal's figures come from the frozen check, ...]
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL eldorado_bac_eco (not signed off): 29 passed; failed: frozen, goals; not applicable: rebuilt, levels, faults
+  release: base exit 0, 82 MHz exit 1
+
+Every other check of both release runs passed, coverage and mutants among
+them on the design's own bench alone (lines 99.3%, branches 99.1%, all
+mutants 96.7%, control mutants 95.0%). A release run counts open rows as
+failures, so the 82 MHz revision is released as not signed off.

@@ -33,3 +33,5 @@ release_eco_1,release,6_2_eco,0.590,0.000,-0.020,2.256,,0,,"same figures as eco_
 release_eco_2,release,6_3_eco,0.375,0.000,0.038,2.159,,0,,"second round on sign-off's parasitics: 482 cells touched, 0 slew misses, 0 antenna faults, net15120 rebuilt"
 release_final,release,6_final (signoff_full),0.375,0.000,0.038,2.084,,0,384307,"whole run at 608148b: SIGNOFF PASS, 29 checks; 45.7% utilization"
 release_82,release,ECO database (signoff_eco),,,0.038,1.621,,0,384307,"copy of the base at 12.195 ns, 0 rounds: 28 checks pass; frozen and eco_touched_pct fail (tool rows)"
+release_run_base,release,6_final (release_base),,,0.038,2.084,,0,384307,"signoff run --release at e023e87: SIGNOFF PASS, 30 checks, record 18 of 18"
+release_run_82,release,ECO database (release_eco),,,0.038,1.621,,0,384307,"signoff run --release at e023e87: 29 checks pass; frozen and goals fail on the two tool rows"

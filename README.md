@@ -13,8 +13,20 @@ timing ECO on the routed database.
 
 ## Release 1.0
 
-Release 1.0 is not named yet: its release runs (`make release`) run on
-the commit that records the whole runs below.
+Release 1.0 is commit e023e87, built from a clean checkout by `make
+signoff` and judged by `make release` (runs/release_1_0.rst):
+
+| revision | database | `signoff run --release` |
+|---|---|---|
+| base, 79 MHz | `build/flow/6_final.odb` | SIGNOFF PASS `eldorado_bac`, 30 checks passed, figures equal to the record |
+| 82 MHz | `build/eco/eldorado_bac_82.odb`, the base's own layout | SIGNOFF FAIL `eldorado_bac_eco`, 29 checks passed; failed frozen and goals |
+
+The base is signed off. The 82 MHz revision meets every limit at
+12.195 ns and is released as not signed off: sign-off's frozen check
+refuses to compare the ECO database with the base's, because the two are
+the same layout, and the goal on cells touched has no figures without it
+(see Open). The commits after e023e87 change only the run records and this
+file.
 
 ## Status
 
@@ -46,11 +58,12 @@ Closed:
 - The second bench binds a checker to every SRAM, which catches the read
   select stuck on (mutant 101): 20 of 20 control mutants are caught. Review
   case C-2 has its bench run (`long_interval`).
-- The project's own checks pass on the final database: `tests/fourstate.sh`,
-  `tests/gate_activity.sh`, `tests/scan_shift.sh`, `tests/eco_touched.sh`
-  and `make check-floorplan-final` (45.7% utilization), and `make
-  check-floorplan` on the placed database with its tree, each also shown
-  failing on its bad input.
+- The project's own checks pass on the final database in `make signoff`:
+  `tests/fourstate.sh`, `tests/gate_activity.sh`, `tests/scan_shift.sh` and
+  `make check-floorplan-final` (45.7% utilization); `tests/eco_touched.sh`,
+  added to `make signoff` after that run, passed when run by hand on the
+  same build; `make check-floorplan` passes on the placed database with its
+  tree in `make ci`. Each is also shown failing on its bad input.
 - `make handoff` builds all 16 views of each database (not committed;
   excerpts in runs/release_1_0.rst).
 
@@ -61,7 +74,8 @@ Open:
   The sign-off command can't compare an ECO database that is the base's own
   layout, so both are 'tool:' rows of `signoff/pending`, and
   `tests/eco_touched.sh` stands in (0 of 35,773 cells touched). The 82 MHz
-  revision is therefore not signed off, and its release run is not a pass.
+  revision is therefore not signed off, and its release run fails on the
+  same two checks alone.
 - ECO round 1 (`eco/round_1.tcl`, `ECO_ROUNDS=1`) stopped with GRT-0703
   inside `repair_timing` on this base, in an earlier build of the same
   commits whose log was not kept. It is not in the path to either
@@ -94,7 +108,7 @@ Base figures: whole run `signoff_full`; 82 MHz figures: whole run
 | static IR drop (estimate) | 2.5% per rail | 0.68% (10.9 mV) | 0.70% (11.2 mV) |
 | routing, DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | clean (the same) |
 | ECO cells touched | at most 4% of 35,773 | | 0 in 0 rounds (`tests/eco_touched.sh`; frozen check open, tool) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL on frozen and goals, listed as 'tool:' rows |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with record in the release run) | SIGNOFF FAIL on frozen and goals alone, 'tool:' rows (28 checks pass, 29 in the release run) |
 
 Power and IR rest on the SRAMs' typical-only model, and so does every path
 through an SRAM: they are estimates.
