@@ -54,15 +54,30 @@ functional mode holds both scan controls at 0, and the shift mode runs at
 Round 1 on this base
 ~~~~~~~~~~~~~~~~~~~~
 
-``make signoff-eco ECO_ROUNDS=1`` runs round 1 on the release base. On the
-earlier build of the same commits it printed, on sign-off's parasitics of
-the base at 12.195 ns, ``before functional slow.setup_wns 1.692`` with
-+4.559 ns at ff, hold +0.038 ns at ff and 0 slew misses, and then stopped
-inside ``repair_timing`` with GRT-0703 from the incremental global route.
-That build's log was not kept, and the round was not run again in this
-build. Since the base passes without it, the round is not in the path to
-the ECO database; the stop stays a listed weakness of ``eco/round_1.tcl``
-on a database that needs no repair.
+``make build/eco/round_1/eldorado_bac_82.odb`` (round 1 alone, as
+``ECO_ROUNDS=1`` would run it) was run on the release base after the
+release runs, on sign-off's parasitics of the base. It stopped inside
+``repair_timing`` (``build/eco/round_1/round.log``)::
+
+  eco figures: before functional slow.setup_wns 1.692 ... fast.setup_wns 4.559 ... fast.hold_wns 0.038 fast.hold_tns 0.000 slew 0 capacitance 0 fanout 0
+  timing: eldorado_bac_82_before free slow setup WNS -0.088 ns TNS -0.088 ns, hold WNS 0.241 ns
+  [INFO RSZ-0034] Found 47 slew violations.
+  [INFO RSZ-0038] Inserted 9 buffers in 35 nets.
+  eco: repair_design pass 1 left 0 0 0 slew, capacitance and fanout violations
+  [INFO RSZ-0094] Found 1 endpoints with setup violations.
+         0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.088 |      -44.9 |       -0.1 |      1 | linebuf/g_macro\[4\].line_sram/write_gate/gate_cell/SCE
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The round times the flow's SDC, in which ``scan_en`` is left free, so it
+takes the scan enable pin of an SRAM write clock gate as a setup miss at
+12.195 ns. No sign-off mode has that path: the functional mode holds the
+scan controls at 0, and the shift mode runs at 25 MHz. The incremental
+global route then stops with GRT-0703, and the round with it; the pin was
+not traced. Since the base passes without it, the
+round is not in the path to the ECO database. The stop stays a listed
+weakness of ``eco/round_1.tcl``: a round that the 82 MHz run called for on
+this base would need the scan controls held in its repair and the GRT-0703
+stop found first.
 
 Round 1 on the database of 07:40
 --------------------------------

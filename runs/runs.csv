@@ -35,3 +35,4 @@ release_final,release,6_final (signoff_full),0.375,0.000,0.038,2.084,,0,384307,"
 release_82,release,ECO database (signoff_eco),,,0.038,1.621,,0,384307,"copy of the base at 12.195 ns, 0 rounds: 28 checks pass; frozen and eco_touched_pct fail (tool rows)"
 release_run_base,release,6_final (release_base),,,0.038,2.084,,0,384307,"signoff run --release at e023e87: SIGNOFF PASS, 30 checks, record 18 of 18"
 release_run_82,release,ECO database (release_eco),,,0.038,1.621,,0,384307,"signoff run --release at e023e87: 29 checks pass; frozen and goals fail on the two tool rows"
+release_round_1,release,eco/round_1 (stopped),,,0.038,1.692,,,,"round 1 by hand on the release base at 12.195 ns: repair_design inserted 9 buffers, then repair_timing on a scan-enable path (-0.088 ns, scan_en free) stopped with GRT-0703"

@@ -76,9 +76,10 @@ Open:
   `tests/eco_touched.sh` stands in (0 of 35,773 cells touched). The 82 MHz
   revision is therefore not signed off, and its release run fails on the
   same two checks alone.
-- ECO round 1 (`eco/round_1.tcl`, `ECO_ROUNDS=1`) stopped with GRT-0703
-  inside `repair_timing` on this base, in an earlier build of the same
-  commits whose log was not kept. It is not in the path to either
+- ECO round 1 (`eco/round_1.tcl`, `ECO_ROUNDS=1`), run by hand on the
+  release base, stops with GRT-0703 inside `repair_timing`, while it
+  repairs a scan-enable path (-0.088 ns with `scan_en` free) that no
+  sign-off mode times (runs/eco_82.rst). It is not in the path to either
   database.
 - The scan chains are stitched by location and were not reordered to keep
   links inside one gated clock branch. Hold passes without it.
