@@ -419,6 +419,8 @@ patches from the base's (pixel period 12.195 ns and every bound that follows
 it; port budgets unchanged in ns). A round may resize, buffer, clone or move
 standard cells. It adds or removes no flop, and leaves the SRAMs, pins,
 power grid and outline as they are. The latency stays at 14 cycles.
+When the base already meets the 82 MHz period at every corner, no round
+runs, and the 82 MHz database is a copy of the base's final database.
 
 The rounds together may touch at most 4% of the base's standard-cell
 instances. Standard-cell instances are counted without the SRAMs and

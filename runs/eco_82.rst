@@ -41,8 +41,8 @@ cells touched has no figures without it. Both stand in
 the changes in their place: 0 added, 0 removed, 0 resized and 0 moved of
 35,773 standard cells, with no flop, latch or clock gate changed and the
 eight SRAMs in place. The script fails as it must on a cell list with one
-flop removed and 1,500 cells resized. The touched count of the release is
-therefore 0 in all, from 0 rounds.
+sequential cell (a clock gate) removed and 1,500 cells resized. The
+touched count of the release is therefore 0 in all, from 0 rounds.
 
 With ``scan_en`` and ``scan_mode`` left free, as the flow times them, the
 final database reads +0.375 ns of setup at ss at 79 MHz

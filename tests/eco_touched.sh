@@ -41,7 +41,7 @@ if python3 tests/eco_touched.py $OUT/start.txt $OUT/bad.txt $LIMIT >$OUT/bad.log
   cat $OUT/bad.log
   fail "the bad cell list passed"
 fi
-grep -q "sequential cells added 0 removed 1" $OUT/bad.log || fail "the removed flop of the bad list was not caught"
+grep -q "sequential cells added 0 removed 1" $OUT/bad.log || fail "the removed sequential cell of the bad list was not caught"
 grep -q "over $LIMIT%" $OUT/bad.log || fail "the bad list's resized cells were not caught"
 sed 's/^/  /' $OUT/bad.log
 echo "eco_touched: tests/cases/eco_bad_changes.py fails as it must"

@@ -3,7 +3,7 @@
 
 import sys
 
-# Resize the first 1,500 logic cells and drop the first flop of the start list
+# Resize the first 1,500 logic cells and drop the first sequential cell of the start list
 source, target = sys.argv[1], sys.argv[2]
 resized = 0
 dropped = False
@@ -17,4 +17,4 @@ with open(source) as start, open(target, "w") as bad:
             fields[1] = fields[1] + "_resized"
             resized += 1
         bad.write(" ".join(fields) + "\n")
-print(f"eco_bad_changes: {resized} cells resized and one flop removed in {target}")
+print(f"eco_bad_changes: {resized} cells resized and one sequential cell removed in {target}")
