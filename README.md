@@ -25,8 +25,9 @@ The base is signed off. The 82 MHz revision meets every limit at
 12.195 ns and is released as not signed off: sign-off's frozen check
 refuses to compare the ECO database with the base's, because the two are
 the same layout, and the goal on cells touched has no figures without it
-(see Open). The commits after e023e87 change only the run records and this
-file.
+(see Open). The commits after e023e87 change only the run records, this
+file, one sentence of the specification and the wording of one test case's
+messages.
 
 ## Status
 
