@@ -173,12 +173,23 @@ signoff:
 signoff-base: $(BUILD)/6_final.gds
 	signoff run signoff/eldorado_bac.toml --record --out build/signoff_full -j 7
 
-own-final: $(BUILD)/6_final.odb $(ECO_DB)
+own-final: $(BUILD)/6_final.odb $(ECO_DB) $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef
 	$(MAKE) --no-print-directory check-floorplan-final
 	tests/fourstate.sh
 	tests/gate_activity.sh
 	tests/scan_shift.sh $(BUILD)/6_final.odb
-	tests/eco_touched.sh $(BUILD)/6_final.odb $(ECO_DB)
+	$(MAKE) --no-print-directory capture-timing
+
+# Scan capture timing with both clocks on one tester waveform: the base
+# on sign-off's parasitics, the 82 MHz database on its last round's own
+# extraction
+.PHONY: capture-timing
+capture-timing: $(BUILD)/6_final.odb $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef $(ECO_DB)
+	@mkdir -p build/capture
+	CAPTURE_DB=$(BUILD)/6_final.odb CAPTURE_PARASITICS=$(ECO)/base_signoff/parasitics CAPTURE_REPORT=build/capture/base.rpt \
+	  $(OPENROAD) scripts/capture_timing.tcl
+	CAPTURE_DB=$(ECO_DB) CAPTURE_PARASITICS=$(ECO_LAST:.odb=_parasitics) CAPTURE_REPORT=build/capture/eco.rpt \
+	  $(OPENROAD) scripts/capture_timing.tcl
 
 # Release runs of both configurations, side by side, once runs/signoff.csv
 # holds the figures that make signoff recorded: every check with the

@@ -22,23 +22,24 @@ eco-sdc: $(ECO)/eldorado_bac_82.sdc
 $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef: $(BUILD)/6_final.odb
 	signoff run signoff/eldorado_bac.toml --only parasitics --out $(ECO)/base_signoff -j 3
 
-# Rounds, each a settings file of eco/ for the routed repair round of the
-# base flow. Round 1 repairs the base at the 82 MHz period on sign-off's
-# parasitics, with the clock tree as it stands.
-$(ECO)/round_1/eldorado_bac_82.odb: $(BUILD)/6_final.odb $(ECO)/eldorado_bac_82.sdc \
-  $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef eco/round_1.tcl $(ECO_TCL)
+# Rounds, each a settings file of eco/ for the round scripts. Round 1
+# repairs the base at the 82 MHz period on sign-off's parasitics, with the
+# clock tree as it stands. A round reruns when its scripts, its settings,
+# the base or the 82 MHz SDC change in content.
+ECO_ROUND_TCL := eco/round.tcl eco/repair.tcl eco/changes.tcl
+$(STAMPS)/eco_round_1: $(STAMPS)/finish $(ECO)/eldorado_bac_82.sdc eco/round_1.tcl $(ECO_ROUND_TCL) $(ECO_TCL) FORCE
+	$(stamp)
+$(ECO)/round_1/eldorado_bac_82.odb: $(STAMPS)/eco_round_1 | $(BUILD)/6_final.odb $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef
 	@mkdir -p $(@D)
-	ECO_SETTINGS=eco/round_1.tcl $(OPENROAD) flow/eco.tcl >$(@D)/round.log 2>&1 \
+	@echo "eco: round 1 started"
+	ECO_SETTINGS=eco/round_1.tcl $(OPENROAD) eco/round.tcl >$(@D)/round.log 2>&1 \
 	  || { echo "eco: round 1 failed, see $(@D)/round.log"; tail -5 $(@D)/round.log; exit 1; }
-	@tail -4 $(@D)/round.log
+	@grep -A20 "^eco: figures of" $(@D)/round.log
 
-# ECO database: a copy of the base's final database after the rounds of
-# ECO_ROUNDS, in order. The base of the release build meets 82 MHz at
-# every corner as it stands (runs/release_1_0.rst), so the sequence is
-# empty and the copy is the base's own; ECO_ROUNDS=1 runs round 1 on it,
-# as the earlier base needed (runs/eco_82.rst).
-ECO_ROUNDS ?=
-ECO_LAST := $(if $(strip $(ECO_ROUNDS)),$(ECO)/round_$(lastword $(ECO_ROUNDS))/eldorado_bac_82.odb,$(BUILD)/6_final.odb)
+# ECO database: a copy of the last round's result, after the rounds of
+# ECO_ROUNDS, in order
+ECO_ROUNDS ?= 1
+ECO_LAST := $(ECO)/round_$(lastword $(ECO_ROUNDS))/eldorado_bac_82.odb
 $(ECO_DB): $(ECO_LAST)
 	cp $< $@
 
