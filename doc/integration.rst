@@ -11,23 +11,21 @@ Hand-off views
 --------------
 
 Two revisions ship. The base database is signed off at 79 MHz. The 82 MHz
-revision is the base after the timing ECO rounds in ``eco/``, which may only
+revision is the base after ECO round 1 (``eco/round_1.tcl``), which may only
 resize, buffer, clone or move standard cells; its registers, pins, SRAMs,
 power grid and outline are those of the base, so you can exchange the two
-in the floorplan of the chip. In release 1.0 the base already meets the
-82 MHz period at every corner, so the ECO runs no round and the 82 MHz
-database is the base's own layout and netlist. The two revisions then
-differ only in their constraints: the 82 MHz functional SDC has a pixel
-period of 12.195 ns, and every bound that follows from the period with it,
-and its timing reports are written from that SDC. Its timing models come
-out the same as the base's, since their arcs do not depend on the period. The port
-budgets in ns, the shift SDC and every other view are the same. The 82 MHz
-database meets every sign-off limit at 12.195 ns, but it is not signed off
-in release 1.0, because sign-off's frozen check can't compare a database
-with itself (README, Open).
+in the floorplan of the chip. The base already meets 12.195 ns at every
+corner, so the round repairs only what its margins ask for. It adds 66
+buffers (58 for slew and long wires, 8 for hold at ff) and 4 antenna
+diodes, resizes 12 cells and removes none; 6 of the resized cells moved,
+so the frozen check counts 84 of the 35,773 standard cells touched (0.23%). The 82 MHz functional SDC has a pixel period of
+12.195 ns, and every bound that follows from the period with it. The port
+budgets in ns and the shift SDC are the same in both revisions. Both are
+signed off (README).
 
-``make handoff`` writes the base's views under ``build/handoff/eldorado_bac/``
-and those of the 82 MHz database under ``build/handoff/eldorado_bac_82/``:
+``make handoff`` builds the views of both revisions, the base's under
+``build/handoff/eldorado_bac/`` and those of the 82 MHz database under
+``build/handoff/eldorado_bac_82/``:
 
 ========================================  ===========================================
 file                                      content
@@ -130,3 +128,13 @@ both clocks with one 25 MHz waveform, hold ``scan_mode`` at 1, and hold
 timing has no recovery or removal check on either reset. The eight
 chains run from ``scan_in[i]`` to ``scan_out[i]`` and are balanced to within one
 flop.
+
+Capture with ``scan_mode`` at 1 and ``scan_en`` at 0. A capture pulse that
+both clocks share is timed inside each clock and from ``pix_clk`` to
+``cfg_clk``, but not from ``cfg_clk`` to ``pix_clk``: the pixel tree is
+2.19 ns slower than the configuration tree at ss (0.83 ns at ff), so 417
+pixel-domain flops that take configuration data miss hold by up to 1.5 ns.
+Mask those flops in a shared-pulse capture, or pulse one clock per capture
+cycle. ``make capture-timing`` writes the endpoints to
+``build/capture/base.rpt`` and ``eco.rpt`` (figures of the released base,
+with sign-off's parasitics; the specification, Clocks and modes).

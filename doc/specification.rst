@@ -309,6 +309,29 @@ flop, stitched by location after global placement and ordered by clock domain,
 with a lockup latch where a chain passes from one domain to the other. No chain
 ends on the first stage of a synchronizer.
 
+Scan capture runs with ``scan_mode`` at 1 and ``scan_en`` at 0, both clocks
+on the tester's one waveform. The two trees don't match: at ss the pixel
+clock reaches its registers 4.467 ns after its pin on average and the
+configuration clock 2.274 ns after its own, 2.19 ns earlier (0.83 ns at ff).
+Which capture paths are timed, measured by ``make capture-timing``
+(``scripts/capture_timing.tcl``, ``flow/eldorado_bac_capture.sdc``) on the
+released base with sign-off's parasitics:
+
+=========================== ================================ ===========================
+capture path                timing                           test program
+=========================== ================================ ===========================
+inside ``pix_clk``          timed; hold +0.038 ns at ff      shared pulse
+inside ``cfg_clk``          timed; hold +0.073 ns at ff      shared pulse
+``pix_clk`` to ``cfg_clk``  timed; hold +0.864 ns at ff,     shared pulse
+                            setup +25.3 ns at ss
+``cfg_clk`` to ``pix_clk``  misses hold at 417 endpoints,    mask these endpoints, or
+                            -1.496 ns at ss, -0.665 ns at ff pulse one clock a cycle
+=========================== ================================ ===========================
+
+The functional mode also times hold inside each clock on the same trees. No
+sign-off mode times capture between the clocks: ``func`` has no hold check
+between them, and in ``shift`` every functional input is deselected.
+
 Datapath registers of each pipeline stage are clocked through a
 ``sky130_fd_sc_hd__sdlclkp`` gate enabled by that stage's valid, so every
 datapath gate is closed during horizontal and vertical blanking. Words of the
@@ -413,21 +436,40 @@ Timing ECO
 ----------
 
 The 82 MHz revision is made from the base's final database by rounds of
-scripts in ``eco/``, each a settings file for the flow's routed repair round
-(``flow/eco.tcl``) with the 82 MHz functional constraints, which ``make``
-patches from the base's (pixel period 12.195 ns and every bound that follows
-it; port budgets unchanged in ns). A round may resize, buffer, clone or move
-standard cells. It adds or removes no flop, and leaves the SRAMs, pins,
+scripts in ``eco/``. Each round is a settings file for ``eco/round.tcl``,
+which repairs on sign-off's parasitics of its input with the 82 MHz
+functional constraints that ``make`` patches from the base's (pixel period
+12.195 ns and every bound that follows it; port budgets unchanged in ns),
+then repairs shift-mode hold with the shift constraints at 25 MHz, routes
+what changed and extracts the result. The functional repair holds
+``scan_en`` and ``scan_mode`` at 0, as the ``func`` mode does, so that it
+repairs only paths that sign-off times. A round may resize, buffer, clone or
+move standard cells. It adds or removes no flop, and leaves the SRAMs, pins,
 power grid and outline as they are. The latency stays at 14 cycles.
-When the base already meets the 82 MHz period at every corner, no round
-runs, and the 82 MHz database is a copy of the base's final database.
+
+Round 1 runs on the base's final database with these margins:
+
+=============== ========= ====================================================
+margin          value     reason
+=============== ========= ====================================================
+setup           0.10 ns   the round reads 71 ps more setup slack at ss than
+                          sign-off on the same database and parasitics
+hold            0.05 ns   new delay cells are timed on placement estimates
+                          until they are routed
+slew            20%       estimates read a 705 um net at 0.263 ns that the
+                          extraction reads at 0.617 ns
+capacitance     10%       with wires held to 500 um, as in the base's second
+                          round, which left no miss at sign-off
+=============== ========= ====================================================
 
 The rounds together may touch at most 4% of the base's standard-cell
 instances. Standard-cell instances are counted without the SRAMs and
 without physical-only cells (fill, decap, tap and antenna diode cells),
 which have no logic function. The base's final database holds 35,773 of
 them, so the budget is 1,430 instances. Sign-off's ``[frozen]`` check counts
-the cells added, removed, resized and moved by the same rule.
+the cells added, removed, resized and moved by the same rule, and a moved
+cell is any cell of the base whose place or orientation changed, resized or
+not.
 
 Power grid
 ----------

@@ -1,8 +1,178 @@
 82 MHz timing ECO
 =================
 
-Release build: no round
------------------------
+Release 1.1: round 1 on the released base
+------------------------------------------
+
+The 82 MHz database is the output of round 1 (``eco/round_1.tcl``, run by
+``eco/round.tcl``) on the released base's final database, with sign-off's
+parasitics of it (``build/eco/base_signoff``) and the 82 MHz functional
+constraints. ``ECO_ROUNDS`` is 1 by default, so ``make signoff``, ``make
+signoff-eco`` and ``make release`` build it. Two faults of the round as
+release 1.0 shipped it were fixed first.
+
+What the round repairs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The round timed the flow's SDC, in which the flow leaves ``scan_en`` and
+``scan_mode`` free, and took a path into the scan enable of an SRAM write
+clock gate for a setup miss at 12.195 ns (-0.088 ns). No sign-off mode
+times that path. The functional repair (``eco/repair.tcl``) now holds both
+controls at 0, as the ``func`` mode does; the shift-mode hold repair
+(``flow/eco_shift.tcl``) times the shift constraints at 25 MHz. With the
+controls held, the base has +1.692 ns of setup at ss in the round's
+reading, and repair_timing finds no setup violation.
+
+GRT-0703
+~~~~~~~~
+
+The old round was run again with the controls free, under gdb with
+breakpoints in the global router. The stop comes from the first move of
+the setup repair, which removes the buffer ``place12645`` (``buf_4``) between
+the scan-enable net ``net13956`` and ``net12645``::
+
+  gdb: removeBuffer place12645
+  gdb: connectRouting net1 net13956 net2 net12645
+  #0  grt::GlobalRouter::connectRouting(odb::dbNet*, odb::dbNet*) ()
+  #1  grt::GlobalRouter::mergeNetsRouting(odb::dbNet*, odb::dbNet*) ()
+  #2  odb::dbNet::mergeNet(odb::dbNet*) ()
+  #3  rsz::UnbufferMove::removeBuffer(sta::Instance*) ()
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+With the incremental global route open, which the round opened for the
+whole repair, removing a buffer makes the router join the routes of its
+input and output nets at the buffer's pins. Neither net had been edited in
+the session, and both have guides over their pins. The buffer's input pin
+lies in gcell column 203 and its output pin in column 204 (gcells of
+6.9 um), and the router finds no segment that joins the two. A session
+that opens the incremental route on the base and removes one buffer at a
+time (``remove_buffers``) shows the same rule on ten buffers: the three whose
+pins lie in two gcells (``place12645``, ``linebuf/wire13319``,
+``resampler/place9465``) stop with GRT-0703, and the seven whose pins lie
+in one gcell are removed.
+
+The functional repair therefore keeps no incremental route open while the
+resizer edits; its estimates come from placement for every edited net
+either way. After legalization it finds the nets whose pins changed, drops
+their wires, and routes them globally, each rebuilt as a new net with the
+same name, pins and rule, which the incremental route takes as a net to
+route (as ``eco_route_unguided`` does in the base flow). With the controls
+left free, the same repair now removes ``place12645`` and goes on::
+
+  [INFO RSZ-0094] Found 1 endpoints with setup violations.
+  [INFO RSZ-0059] Removed 1 buffers.
+  [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+  eco: 76 nets changed, their wires dropped
+  eco: 76 nets routed globally
+
+No repair was dropped: the move sequence is repair_timing's own
+(``UnbufferMove SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove``).
+
+Margins
+~~~~~~~
+
+The margins are set in ``eco/round_1.tcl`` and printed by the round:
+
+=============== ========= ===================================================
+margin          value     derived from
+=============== ========= ===================================================
+setup           0.10 ns   the round reads +1.692 ns at ss on the released
+                          base, sign-off +1.621 ns, on the same parasitics
+hold            0.05 ns   rounds that left the tree alone read their target
+                          at sign-off within 1 ps (database of 07:40: round
+                          +0.050 ns, sign-off +0.0503 ns)
+slew            20%       estimates read a 705 um net at 0.263 ns, the
+                          extraction 0.617 ns (runs/routed_repair.rst)
+capacitance     10%       with wires held to 500 um; the base's second round
+                          at these settings left no miss at sign-off
+=============== ========= ===================================================
+
+Round 1
+~~~~~~~
+
+``make build/eco/round_1/eldorado_bac_82.odb`` in the release 1.1 build,
+576 s at 8 threads (``build/eco/round_1/round.log``)::
+
+  eco: scan_en and scan_mode held at 0
+  eco: margins setup 0.10 ns, hold 0.05 ns, slew 20%, capacitance 10%, wires 500 um
+  [INFO RSZ-0034] Found 47 slew violations.
+  [INFO RSZ-0037] Found 49 long wires.
+  [INFO RSZ-0039] Resized 12 instances.
+  [INFO RSZ-0038] Inserted 58 buffers in 83 nets.
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 8 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 8 hold buffers.
+  eco: 171 nets changed, their wires dropped
+  eco: 171 nets routed globally
+  [INFO RSZ-0033] No hold violations found.
+  eco: 0 violations after detailed routing
+  eco figures: after functional slow.setup_wns 1.570 ... fast.hold_wns 0.049 fast.hold_tns 0.000 slew 0 capacitance 0 fanout 0
+  eco figures: touched start 35773 added 66 removed 0 resized 12 moved 6 touched 84 touched_percent 0.23 flops_added 0 flops_removed 0
+
+The slew violations are pins within 20% of the 0.5 ns limit, and the long
+wires are nets over 500 um; no pin was over the limit itself. The 8 hold
+endpoints had less than 0.05 ns at ff. The shift mode needed nothing. The
+route placed 4 antenna diodes, which the budget does not count. The round's
+own count of moves (6) takes every cell of the base whose place changed,
+resized or not, as the frozen check does.
+
+Whole run
+~~~~~~~~~
+
+``make signoff-eco`` in the same build, that is ``signoff run
+signoff/eldorado_bac_eco.toml --record --out build/signoff_eco -j 7`` on the
+round's output, with ``signoff/pending`` empty (items from
+``build/signoff_eco/report.json``)::
+
+  PASS  equiv        6 of 6 items passed, 29 s
+  PASS  frozen       7 of 7 items passed, 170 s
+  PASS  electrical   19 of 19 items passed, 276 s
+  PASS  slack        42 of 42 items passed, 279 s
+  PASS  clocks       16 of 16 items passed, 345 s
+  PASS  ir           2 of 2 items passed, 457 s
+  PASS  drc          3 of 3 items passed, 1201 s
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS eldorado_bac_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+  frozen: ports, logic, pins, pin_order, outline, layer/met5, layer/via4: 0 changes
+  frozen figures: cells_added 66, cells_removed 0, cells_resized 12, cells_moved 6, nets_rerouted 251
+  eco_touched_pct: 0.23481 (at most 4)
+  setup/func/ss_100C_1v60: 1.4918 ns (at least 0), scan_in[0] to regs/staging_coef[11][5]$_SDFFCE_PN0P_/SCD
+  hold/func/ff_n40C_1v95: 0.05001 ns (at least 0), regs/hf_shift[0]$_DFFE_PN0P_/Q to g_lane[0].detector/gi_shift_held...
+  equiv: 4275 of 4275 registers' next states proved equal to the synthesised netlist
+
+The frozen check's figures are the round's own: 66 added, 12 resized and
+6 moved, the 6 being resized cells that legalization shifted, so 84
+touched of 35,773 (0.23%). The equiv check proves every register, so no
+flop was added or removed, and the latency goals read 14 cycles. The
+round costs 0.129 ns of setup at ss on the worst path, a scan input port
+path whose net it buffered for slew; the round's own extraction reads 78
+ps more than sign-off there, within its setup margin.
+
+=================================  ===============  ===============  ===============
+Figure, whole run                  base, 79 MHz     base at 82 MHz   round 1, 82 MHz
+=================================  ===============  ===============  ===============
+period                             12.658 ns        12.195 ns        12.195 ns
+setup WNS at ss / tt / ff          +2.084 / +4.433  +1.621 / +4.202  +1.492 / +4.202
+                                   / +4.791 ns      / +4.559 ns      / +4.560 ns
+hold WNS at ff / tt                +0.038 / +0.089  +0.038 / +0.089  +0.050 / +0.087
+port registers, pix_clk at ss      0.405 ns         0.405 ns         0.406 ns
+clock-pin slew at tt               136 ps           136 ps           136 ps
+slew misses at ss                  0                0                0
+power, workload at ss              83.0 mW          84.5 mW          84.5 mW
+static IR drop, worse rail         0.68% (10.9 mV)  0.70% (11.2 mV)  0.70% (11.2 mV)
+cell area                          384,307 um2      384,307 um2      385,226 um2
+cells touched                                       0                84 (0.23%)
+verdict                            SIGNOFF PASS     SIGNOFF FAIL     SIGNOFF PASS
+=================================  ===============  ===============  ===============
+
+The middle column is release 1.0's copy of the base (section below).
+Not run: a second round, since the first leaves no miss at sign-off.
+
+Release 1.0: no round
+---------------------
+
+This section and those below it are superseded by round 1 above.
 
 The base's final database of the release build (runs/release_1_0.rst)
 meets the 82 MHz period at every corner in both modes as it stands, so the

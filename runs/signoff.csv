@@ -17,17 +17,18 @@ eldorado_bac,timed_endpoints,18741
 eldorado_bac,wire_length_um,2.35481e+06
 eldorado_bac_eco,bench_pipeline_latency_cycles,14
 eldorado_bac_eco,bench_pixels_per_cycle,2
-eldorado_bac_eco,cell_area_um2,384307
+eldorado_bac_eco,cell_area_um2,385226
 eldorado_bac_eco,core_area_um2,5.95658e+06
 eldorado_bac_eco,die_area_um2,6.07277e+06
+eldorado_bac_eco,eco_touched_pct,0.234814
 eldorado_bac_eco,excepted_endpoints,1324
 eldorado_bac_eco,exceptions,13
-eldorado_bac_eco,hold_slack_ns,0.038106
+eldorado_bac_eco,hold_slack_ns,0.05001
 eldorado_bac_eco,max_delays_ns,12.195
 eldorado_bac_eco,period_ns,12.195
 eldorado_bac_eco,pipeline_latency_spread_cycles,0
-eldorado_bac_eco,power_mw,84.4994
-eldorado_bac_eco,setup_slack_ns,1.62124
+eldorado_bac_eco,power_mw,84.521
+eldorado_bac_eco,setup_slack_ns,1.4918
 eldorado_bac_eco,synth_cells,25363
 eldorado_bac_eco,timed_endpoints,18741
-eldorado_bac_eco,wire_length_um,2.35481e+06
+eldorado_bac_eco,wire_length_um,2.35322e+06

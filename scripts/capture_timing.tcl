@@ -67,6 +67,9 @@ foreach {from to} {pix_clk pix_clk cfg_clk cfg_clk pix_clk cfg_clk cfg_clk pix_c
     append line " hold_misses [llength $misses]"
     puts $report $line
     puts "capture: $line"
+    foreach path $misses {
+      puts $report [format "  hold_miss %s %s %.3f ns" $corner [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
   }
 }
 close $report

@@ -11,31 +11,28 @@ timing ECO on the routed database.
 
 ![routed layout](runs/eldorado_bac_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e023e87, built from a clean checkout by `make
-signoff` and judged by `make release` (runs/release_1_0.rst):
+Release 1.1 is built from a clean checkout by `make signoff` at commit
+5d61b7f and judged by `make release` (runs/release_1_1.rst):
 
-| revision | database | `signoff run --release` |
+| revision | database | whole run of `make signoff` |
 |---|---|---|
-| base, 79 MHz | `build/flow/6_final.odb` | SIGNOFF PASS `eldorado_bac`, 30 checks passed, figures equal to the record |
-| 82 MHz | `build/eco/eldorado_bac_82.odb`, the base's own layout | SIGNOFF FAIL `eldorado_bac_eco`, 29 checks passed; failed frozen and goals |
+| base, 79 MHz | `build/flow/6_final.odb` | SIGNOFF PASS `eldorado_bac`, 29 checks passed |
+| 82 MHz | `build/eco/eldorado_bac_82.odb`, the output of ECO round 1 | SIGNOFF PASS `eldorado_bac_eco`, 30 checks passed |
 
-The base is signed off. The 82 MHz revision meets every limit at
-12.195 ns and is released as not signed off: sign-off's frozen check
-refuses to compare the ECO database with the base's, because the two are
-the same layout, and the goal on cells touched has no figures without it
-(see Open). The commits after e023e87 change only the run records, this
-file, one sentence of the specification and the wording of one test case's
-messages.
+`signoff/pending` is empty. The base is the database of release 1.0,
+rebuilt from the same stage inputs with the same figures. The 82 MHz
+revision is now the output of ECO round 1 on it, which touches 84 of the
+35,773 standard cells (0.23% against at most 4%).
 
 ## Status
 
-The base figures come from `make signoff` on a clean checkout at commit
-608148b (runs/release_1_0.rst), whose stages are those of commit 3dadead:
-the whole run `signoff run signoff/eldorado_bac.toml --record` gives
-SIGNOFF PASS for `eldorado_bac`, 29 checks passed. The 82 MHz figures come
-from the whole run of `signoff/eldorado_bac_eco.toml` in the same build.
+The figures come from `make signoff` at commit 5d61b7f in the release 1.1
+build (runs/release_1_1.rst): the whole run `signoff run
+signoff/eldorado_bac.toml --record` gives SIGNOFF PASS for `eldorado_bac`
+with 29 checks, and the whole run of `signoff/eldorado_bac_eco.toml` gives
+SIGNOFF PASS for `eldorado_bac_eco` with 30 checks.
 
 Closed:
 
@@ -45,52 +42,51 @@ Closed:
   clocks (port registers within 0.405 ns of the mean at ss, clock-pin slew
   at tt 136 ps), ir, grid, drc, lvs, routing, antenna, equiv, gatesim,
   crossings, bench, coverage, mutants and goals.
+- 82 MHz sign-off of ECO round 1's output (runs/eco_82.rst): +1.492 ns
+  setup at ss at 12.195 ns, +0.050 ns hold at ff, 0 slew misses, equiv, and
+  the frozen check passing on ports, logic, pins, pin order, outline, met5
+  and via4. It counts 66 cells added, 0 removed, 12 resized and 6 moved,
+  84 touched (0.23%), with no flop added or removed and the latency at 14
+  cycles.
+- ECO round 1 holds the scan controls as the `func` mode does, and keeps
+  no incremental global route open while the resizer edits: removing a
+  buffer whose two pins lie in different gcells stopped the router with
+  GRT-0703. The changed nets are routed globally after legalization.
+- Scan capture is timed by `make capture-timing`: inside each clock and
+  from `pix_clk` to `cfg_clk` a shared capture pulse is safe; from `cfg_clk`
+  to `pix_clk` 417 endpoints miss hold by up to 1.496 ns at ss, because the
+  pixel tree is 2.19 ns slower. The test program must mask them or pulse
+  one clock per capture cycle (runs/scan_capture.rst).
 - Shift-mode hold needs 115 delay cells, against 2,395 before: the shift
   SDC gives the functional D inputs of paths between the two clocks no hold
   check, and every scan link keeps its own (runs/frozen_outline.rst).
-- The routed repair converges in two rounds on sign-off's parasitics: the
-  first touched 489 cells and left hold -0.020 ns at ff and 23 slew misses,
-  the second, with wires between buffers held to 500 um, touched 482 and
-  left none (runs/routed_repair.rst, runs/release_1_0.rst).
-- The 82 MHz revision needs no ECO round: the base meets 12.195 ns at every
-  corner (+1.621 ns setup at ss, +0.038 ns hold at ff), so the ECO database
-  is the base's own and 0 of the 1,430 cells of the 4% budget are touched,
-  with no flop changed and the latency at 14 cycles (runs/eco_82.rst).
+- The routed repair converges in two rounds on sign-off's parasitics
+  (runs/routed_repair.rst, runs/release_1_0.rst).
 - The second bench binds a checker to every SRAM, which catches the read
   select stuck on (mutant 101): 20 of 20 control mutants are caught. Review
   case C-2 has its bench run (`long_interval`).
-- The project's own checks pass on the final database in `make signoff`:
-  `tests/fourstate.sh`, `tests/gate_activity.sh`, `tests/scan_shift.sh` and
-  `make check-floorplan-final` (45.7% utilization); `tests/eco_touched.sh`,
-  added to `make signoff` after that run, passed when run by hand on the
-  same build; `make check-floorplan` passes on the placed database with its
-  tree in `make ci`. Each is also shown failing on its bad input.
+- The project's own checks pass in `make signoff`: `tests/fourstate.sh`,
+  `tests/gate_activity.sh`, `tests/scan_shift.sh` and `make
+  check-floorplan-final` (45.7% utilization) on the final database; `make
+  check-floorplan` passes on the placed database with its tree in `make
+  ci`. Each is also shown failing on its bad input.
 - `make handoff` builds all 16 views of each database (not committed;
   excerpts in runs/release_1_0.rst).
 
 Open:
 
-- The ECO run fails `frozen` (`frozen.start is the final layout itself`)
-  and the goal `eco_touched_pct`, which takes its figures from that check.
-  The sign-off command can't compare an ECO database that is the base's own
-  layout, so both are 'tool:' rows of `signoff/pending`, and
-  `tests/eco_touched.sh` stands in (0 of 35,773 cells touched). The 82 MHz
-  revision is therefore not signed off, and its release run fails on the
-  same two checks alone.
-- ECO round 1 (`eco/round_1.tcl`, `ECO_ROUNDS=1`), run by hand on the
-  release base, stops with GRT-0703 inside `repair_timing`, while it
-  repairs a scan-enable path (-0.088 ns with `scan_en` free) that no
-  sign-off mode times (runs/eco_82.rst). It is not in the path to either
-  database.
 - The scan chains are stitched by location and were not reordered to keep
   links inside one gated clock branch. Hold passes without it.
+- No capture pattern set ships, so the masking of the 417 capture
+  endpoints is stated for the test program but not checked.
 - The drc check leaves density out and treats the SRAMs as black boxes, as
   does lvs.
 
 ## Targets and results
 
 Base figures: whole run `signoff_full`; 82 MHz figures: whole run
-`signoff_eco`; both in the build at commit 608148b (runs/release_1_0.rst).
+`signoff_eco`; both in the release 1.1 build at commit 5d61b7f
+(runs/release_1_1.rst).
 
 | target | specification | base, 79 MHz | 82 MHz revision |
 |---|---|---|---|
@@ -101,16 +97,16 @@ Base figures: whole run `signoff_full`; 82 MHz figures: whole run
 | cells | about 25,400 planned, 51,000 at most | 25,363 after synthesis | the same netlist |
 | die area | 6,070,000 to 6,075,000 um2 | 6,072,773 um2 (3,896.4 x 1,558.56 um) | unchanged |
 | utilization | 46% within 1 point | 45.7% routed | 45.7% |
-| setup at ss 1.60 V 100 C | no negative slack | +2.084 ns at 12.658 ns | +1.621 ns at 12.195 ns |
-| hold, func and shift | no negative slack | +0.038 ns at ff, +0.089 ns at tt | +0.038 ns at ff, +0.089 ns at tt |
-| port registers against the mean | 0.5 ns at ss | 0.405 ns | 0.405 ns |
+| setup at ss 1.60 V 100 C | no negative slack | +2.084 ns at 12.658 ns | +1.492 ns at 12.195 ns |
+| hold, func and shift | no negative slack | +0.038 ns at ff, +0.089 ns at tt | +0.050 ns at ff, +0.087 ns at tt |
+| port registers against the mean | 0.5 ns at ss | 0.405 ns | 0.406 ns |
 | clock-pin slew at tt | 150 ps | 136 ps | 136 ps |
 | slew at ss | 0.5 ns | 0 pins over | 0 pins over |
 | power, workload at ss (estimate) | | 83.0 mW | 84.5 mW |
 | static IR drop (estimate) | 2.5% per rail | 0.68% (10.9 mV) | 0.70% (11.2 mV) |
 | routing, DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | clean (the same) |
-| ECO cells touched | at most 4% of 35,773 | | 0 in 0 rounds (`tests/eco_touched.sh`; frozen check open, tool) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with record in the release run) | SIGNOFF FAIL on frozen and goals alone, 'tool:' rows (28 checks pass, 29 in the release run) |
+| ECO cells touched | at most 4% of 35,773 | | 84 (0.23%) in 1 round, frozen check |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
 Power and IR rest on the SRAMs' typical-only model, and so does every path
 through an SRAM: they are estimates.
@@ -123,8 +119,8 @@ through an SRAM: they are estimates.
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | the project's own checks: four-state, clock-gate activity, scan shift; their bad inputs in `tests/cases/` |
 | `flow/` | ORFS synthesis settings, constraints and one Tcl script per stage, the routed repair rounds and the hand-off sessions |
-| `eco/` | the 82 MHz constraint patch and the ECO round scripts |
-| `scripts/` | run-time SRAM views and the floorplan and scan target check |
+| `eco/` | the 82 MHz constraint patch, the ECO round scripts and round 1's settings |
+| `scripts/` | run-time SRAM views, the floorplan and scan target check and the scan capture timing |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
@@ -151,10 +147,11 @@ inputs changes (`build/flow/stamps/`).
 | `make cts`, `make route` | clock tree with shift-mode hold repair, global and detailed routing |
 | `make eco`, `make eco-2`, `make finish`, `make gds` | fill and sign-off's extraction, the two routed repair rounds, the final database and its GDS |
 | `make signoff` | every stage from a clean checkout, the whole sign-off runs of the base and the 82 MHz database with `--record`, and the own checks on the final database |
-| `make signoff-base`, `make signoff-eco` | one of the two whole runs; `signoff-eco` first builds the 82 MHz constraints, the ECO rounds of `ECO_ROUNDS` (none by default) and the ECO database's GDS |
+| `make signoff-base`, `make signoff-eco` | one of the two whole runs; `signoff-eco` first builds the 82 MHz constraints, the ECO rounds of `ECO_ROUNDS` (round 1 by default) and the ECO database's GDS |
 | `make release` | `signoff run --release` on both configurations, side by side, against the recorded figures |
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty per corner, SDC per mode, timing and IR reports of both databases (`make handoff-base`, `make handoff-eco` for one) |
 | `make check-floorplan`, `make check-floorplan-final` | utilization, outline, keep-outs, pin sides, macro orientation, scan, layers and cell rails |
+| `make capture-timing` | scan capture timing of both databases with one tester waveform, into `build/capture/` |
 | `tests/fourstate.sh`, `tests/gate_activity.sh`, `tests/scan_shift.sh` | the project's own checks |
 
 The test command is `make ci`. It runs the flow through the clock tree,
