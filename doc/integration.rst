@@ -17,10 +17,11 @@ power grid and outline are those of the base, so you can exchange the two
 in the floorplan of the chip. The base already meets 12.195 ns at every
 corner, so the round repairs only what its margins ask for. It adds 66
 buffers (58 for slew and long wires, 8 for hold at ff) and 4 antenna
-diodes, resizes 12 cells and removes none; 6 of the resized cells moved,
-so the frozen check counts 84 of the 35,773 standard cells touched (0.23%). The 82 MHz functional SDC has a pixel period of
-12.195 ns, and every bound that follows from the period with it. The port
-budgets in ns and the shift SDC are the same in both revisions. Both are
+diodes, resizes 12 cells and removes none. Six of the resized cells moved,
+so sign-off's frozen check counts 84 of the 35,773 standard cells touched
+(0.23%). The 82 MHz functional SDC has a pixel period of 12.195 ns, and
+every bound that follows from the period with it. The port budgets in ns
+and the shift SDC are the same in both revisions. Both revisions are
 signed off (README).
 
 ``make handoff`` builds the views of both revisions, the base's under
@@ -54,7 +55,7 @@ The block draws 83.0 mW on the bench's workload at ss (84.5 mW at 82 MHz),
 and its static IR drop from the met5 pins at its west and east edges is
 0.68% of the supply on the worse rail (10.9 mV; 0.70% and 11.2 mV at
 82 MHz), against a 2.5% limit (whole sign-off runs of
-runs/release_1_0.rst). Your grid's drop to those pins adds to it, so leave
+runs/release_1_1.rst). Your grid's drop to those pins adds to it, so leave
 the block that share of your own budget. Both figures are estimates, since
 the SRAMs' power comes from their typical view. Fill the block's area with
 your own metal fill; the block's GDS holds fill cells only.

@@ -90,8 +90,8 @@ capacitance     10%       with wires held to 500 um; the base's second round
 Round 1
 ~~~~~~~
 
-``make build/eco/round_1/eldorado_bac_82.odb`` in the release 1.1 build,
-576 s at 8 threads (``build/eco/round_1/round.log``)::
+Round 1 as ``make signoff`` ran it in the release 1.1 build
+(runs/release_1_1.rst), 576 s at 8 threads (``build/eco/round_1/round.log``)::
 
   eco: scan_en and scan_mode held at 0
   eco: margins setup 0.10 ns, hold 0.05 ns, slew 20%, capacitance 10%, wires 500 um

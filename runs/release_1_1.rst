@@ -80,9 +80,46 @@ extraction, has the same 417 capture endpoints from ``cfg_clk`` to
 tree latencies within 3 ps of the base's, and +0.049 ns of capture hold
 inside ``pix_clk`` at ff.
 
+Hand-off views
+--------------
+
+``make -j3 handoff`` on the same build, after the release runs, wrote all
+16 views of each database (``handoff: 16 views in
+build/handoff/eldorado_bac`` and ``build/handoff/eldorado_bac_82``). None is
+committed. The LEF of the two revisions is the same file; the netlist,
+GDS, parasitics and timing models differ by the round's cells. Excerpts::
+
+  eldorado_bac/eldorado_bac_func_ss_100C_1v60.timing.rpt      worst slack max 2.087  min 0.274
+  eldorado_bac/eldorado_bac_func_ff_n40C_1v95.timing.rpt      worst slack max 4.792  min 0.038
+  eldorado_bac_82/eldorado_bac_func_ss_100C_1v60.timing.rpt   worst slack max 1.493  min 0.271
+  eldorado_bac_82/eldorado_bac_func_ff_n40C_1v95.timing.rpt   worst slack max 4.560  min 0.049
+  eldorado_bac_82/eldorado_bac_shift_ff_n40C_1v95.timing.rpt  worst slack max 18.463 min 0.049
+
+The hand-off reports read the flow's own extraction and agree with
+sign-off's slack within 2 ps at ss.
+
 Release runs
 ------------
 
-``make release`` runs both configurations with ``--release`` on this
-build, side by side, against the figures of the two whole runs above,
-which ``runs/signoff.csv`` holds.
+``make release`` at commit f84208b, which holds the figures of both whole
+runs in ``runs/signoff.csv`` and an empty ``signoff/pending``, ran both
+configurations with ``--release`` side by side on the same build. Base,
+``build/release_base``::
+
+  PASS  drc          3 of 3 items passed, 1256 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS eldorado_bac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+82 MHz, ``build/release_eco``::
+
+  PASS  frozen       7 of 7 items passed, 259 s
+  PASS  drc          3 of 3 items passed, 1292 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS eldorado_bac_eco: 31 passed; not applicable: rebuilt, levels, faults
+  release: base exit 0, 82 MHz exit 0
+
+Every check of both release runs passed, coverage and mutants among them
+on the design's own bench alone, and each record check held the run's
+figures to the whole run's. Both revisions are signed off.

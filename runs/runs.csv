@@ -39,3 +39,7 @@ release_round_1,release,eco/round_1 (stopped),,,0.038,1.692,,,,"round 1 by hand 
 grt0703_trace,release 1.1,eco/round_1 before the fix (stopped),,,0.038,1.692,,,,"old functional session with the scan controls free, under gdb: UnbufferMove on place12645, whose pins lie in gcells 203 and 204, stops in mergeNetsRouting with GRT-0703; 3 of 10 buffers removed one at a time in a fresh session stop so, all with pins in two gcells"
 grt0703_fixed,release 1.1,eco/repair.tcl with the scan controls free,,,,,,,,"no incremental route during the edits: removes place12645 (RSZ-0059) and routes the 76 changed nets after legalization"
 release_1_1_round_1,release 1.1,eco/round_1,1.570,0.000,0.049,1.570,,0,385226,"round 1 at 12.195 ns on sign-off's parasitics of the base, scan held: 58 buffers for slew and long wires, 8 hold buffers, 12 resized, 6 moved; 0 DRC; figures on the round's own extraction"
+release_1_1_base,release 1.1,6_final (signoff_full),,,0.038,2.084,,0,384307,"make signoff at 5d61b7f in the build begun at 786b7ef: SIGNOFF PASS, 29 checks; figures equal to release 1.0"
+release_1_1_82,release 1.1,ECO database (signoff_eco),,,0.050,1.492,,0,385226,"output of round 1: SIGNOFF PASS, 30 checks; frozen 66 added, 0 removed, 12 resized, 6 moved, 0.23%"
+release_1_1_run_base,release 1.1,6_final (release_base),,,0.038,2.084,,0,384307,"signoff run --release at f84208b: SIGNOFF PASS, 30 checks, record 18 of 18"
+release_1_1_run_82,release 1.1,ECO database (release_eco),,,0.050,1.492,,0,385226,"signoff run --release at f84208b: SIGNOFF PASS, 31 checks, record 19 of 19"

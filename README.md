@@ -13,18 +13,22 @@ timing ECO on the routed database.
 
 ## Release 1.1
 
-Release 1.1 is built from a clean checkout by `make signoff` at commit
-5d61b7f and judged by `make release` (runs/release_1_1.rst):
+Release 1.1 is commit f84208b, built from a clean checkout by `make
+signoff` at commit 5d61b7f and judged by `make release` at f84208b
+(runs/release_1_1.rst):
 
-| revision | database | whole run of `make signoff` |
+| revision | database | `signoff run --release` |
 |---|---|---|
-| base, 79 MHz | `build/flow/6_final.odb` | SIGNOFF PASS `eldorado_bac`, 29 checks passed |
-| 82 MHz | `build/eco/eldorado_bac_82.odb`, the output of ECO round 1 | SIGNOFF PASS `eldorado_bac_eco`, 30 checks passed |
+| base, 79 MHz | `build/flow/6_final.odb` | SIGNOFF PASS `eldorado_bac`, 30 checks passed, figures equal to the record |
+| 82 MHz | `build/eco/eldorado_bac_82.odb`, the output of ECO round 1 | SIGNOFF PASS `eldorado_bac_eco`, 31 checks passed, figures equal to the record |
+
+Both revisions are signed off.
 
 `signoff/pending` is empty. The base is the database of release 1.0,
 rebuilt from the same stage inputs with the same figures. The 82 MHz
 revision is now the output of ECO round 1 on it, which touches 84 of the
-35,773 standard cells (0.23% against at most 4%).
+35,773 standard cells (0.23% against at most 4%). The commits after
+f84208b change only the run records and the documents.
 
 ## Status
 
@@ -71,7 +75,7 @@ Closed:
   check-floorplan` passes on the placed database with its tree in `make
   ci`. Each is also shown failing on its bad input.
 - `make handoff` builds all 16 views of each database (not committed;
-  excerpts in runs/release_1_0.rst).
+  excerpts in runs/release_1_1.rst).
 
 Open:
 
@@ -106,7 +110,7 @@ Base figures: whole run `signoff_full`; 82 MHz figures: whole run
 | static IR drop (estimate) | 2.5% per rail | 0.68% (10.9 mV) | 0.70% (11.2 mV) |
 | routing, DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | clean (the same) |
 | ECO cells touched | at most 4% of 35,773 | | 84 (0.23%) in 1 round, frozen check |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with record in the release run) | SIGNOFF PASS, 30 checks (31 in the release run) |
 
 Power and IR rest on the SRAMs' typical-only model, and so does every path
 through an SRAM: they are estimates.
@@ -156,7 +160,7 @@ inputs changes (`build/flow/stamps/`).
 
 The test command is `make ci`. It runs the flow through the clock tree,
 since the floorplan check reads the placed database with its tree; on
-commit 3dadead `.ci/run` took 31 minutes from a clean checkout with an
-empty HOME, on 15 cores beside another build. `make signoff` writes
+commit f84208b `.ci/run` passed in 20 minutes from a clean clone with an
+empty HOME, on 15 cores beside the two release runs. `make signoff` writes
 `runs/signoff.csv`, the figures that the `record` check of a release run
 holds both databases to.
