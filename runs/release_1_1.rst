@@ -96,7 +96,7 @@ GDS, parasitics and timing models differ by the round's cells. Excerpts::
   eldorado_bac_82/eldorado_bac_shift_ff_n40C_1v95.timing.rpt  worst slack max 18.463 min 0.049
 
 The hand-off reports read the flow's own extraction and agree with
-sign-off's slack within 2 ps at ss.
+sign-off's slack within 3 ps at ss.
 
 Release runs
 ------------
