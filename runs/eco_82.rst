@@ -172,7 +172,9 @@ Not run: a second round, since the first leaves no miss at sign-off.
 Release 1.0: no round
 ---------------------
 
-This section and those below it are superseded by round 1 above.
+This section and those below it are superseded by round 1 above. The
+stand-in script ``tests/eco_touched.sh`` that they name was removed in
+release 1.1, since the frozen check now gives the figures.
 
 The base's final database of the release build (runs/release_1_0.rst)
 meets the 82 MHz period at every corner in both modes as it stands, so the
