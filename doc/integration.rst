@@ -40,8 +40,8 @@ file                                      content
                                           tt with its nominal and ff with its minimum
 ``eldorado_bac_<corner>.lib``             timing model at ss, tt and ff, one corner a
                                           session, functional mode only
-``eldorado_bac_func.sdc``, ``_shift.sdc`` constraints of each mode as the timer read them
-``*_timing.rpt``, ``eldorado_bac_ir.rpt`` slow- and fast-corner timing, static IR drop
+``*_func.sdc``, ``*_shift.sdc``           constraints of each mode as the timer read them
+``*.timing.rpt``, ``*_ir.rpt``            slow- and fast-corner timing, static IR drop
 ========================================  ===========================================
 
 The timing models are written from the functional constraints without their

@@ -25,12 +25,12 @@ clocks, and keeps the check on every scan input and lockup latch::
   timing: 4_2_shift_hold_before shift fast setup WNS 18.595 ns, hold WNS -0.327 ns
   [INFO RSZ-0032] Inserted 115 hold buffers.
 
-=====================================  ==============  ==============
-Shift-mode hold repair                 run of 23:19    run of 04:11
-=====================================  ==============  ==============
-hold WNS before repair, ss / ff        -2.476 / -1.109  -0.639 / -0.327
-delay cells inserted                   2,395           115
-=====================================  ==============  ==============
+=====================================  ================  ================
+Shift-mode hold repair                 run of 23:19      run of 04:11
+=====================================  ================  ================
+hold WNS before repair, ss / ff        -2.476 / -1.109   -0.639 / -0.327
+delay cells inserted                   2,395             115
+=====================================  ================  ================
 
 Port registers
 --------------

@@ -49,7 +49,8 @@ That run also showed a fault of the gap feeds: a tie cell beside a macro's
 outer edge counts as a driver in the strip, so 96 of the 190 feeds buffer a
 tied SRAM input, among them ``din0[28]`` to ``din0[31]`` of each macro. Such
 a pin was fed from a gap through a buf_4 and about 300 um of wire, with 11
-antenna diodes on the net, and saw up to 0.78 ns of slew. ``flow/gaps.tcl`` now leaves nets driven by a tie cell and macro pins
-alone; that change has not been run yet.
+antenna diodes on the net, and saw up to 0.78 ns of slew. ``flow/gaps.tcl`` now leaves nets driven by a
+tie cell and macro pins alone; that change has not been run yet.
+
 - ``flow/cts.tcl`` gives each SRAM input that logic drives a buffer beside
   its pin (352 pins).
