@@ -144,6 +144,7 @@ early: $(BUILD)/3_3_detail_place.odb
 
 include flow/backend.mk
 include flow/handoff.mk
+include flow/grade_100.mk
 
 # Continuous integration: RTL checks, the flow through the clock tree,
 # the early sign-off run and the project's own checks
@@ -162,18 +163,20 @@ own-checks: $(BUILD)/3_3_detail_place.odb
 	tests/scan_shift.sh $(BUILD)/3_3_detail_place.odb
 
 # Every stage from a clean checkout, then side by side the whole sign-off
-# runs of the base and of the 82 MHz database, which record their figures
-# in runs/signoff.csv, and the project's own checks on the final database
-# and on the ECO's changes.
+# runs of the base, of the 82 MHz database and of the 100 MHz database,
+# which record their figures in runs/signoff.csv, and the project's own
+# checks on the final database and the scan capture timing of all three.
+# Each run takes SIGNOFF_JOBS of the 15 cores, so that three runs fill them.
 # -k lets each go on when another fails.
+SIGNOFF_JOBS ?= 5
 .PHONY: signoff signoff-base own-final release
 signoff:
-	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-eco own-final
+	$(MAKE) --no-print-directory -k -j 4 signoff-base signoff-eco signoff-100 own-final
 
 signoff-base: $(BUILD)/6_final.gds
-	signoff run signoff/eldorado_bac.toml --record --out build/signoff_full -j 7
+	signoff run signoff/eldorado_bac.toml --record --out build/signoff_full -j $(SIGNOFF_JOBS)
 
-own-final: $(BUILD)/6_final.odb $(ECO_DB) $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef
+own-final: $(BUILD)/6_final.odb $(ECO_DB) $(GRADE_DB) $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef
 	$(MAKE) --no-print-directory check-floorplan-final
 	tests/fourstate.sh
 	tests/gate_activity.sh
@@ -181,21 +184,25 @@ own-final: $(BUILD)/6_final.odb $(ECO_DB) $(ECO)/base_signoff/parasitics/ss_100C
 	$(MAKE) --no-print-directory capture-timing
 
 # Scan capture timing with both clocks on one tester waveform: the base
-# on sign-off's parasitics, the 82 MHz database on its last round's own
-# extraction
+# on sign-off's parasitics, the 82 MHz and 100 MHz databases on their last
+# round's own extraction
 .PHONY: capture-timing
-capture-timing: $(BUILD)/6_final.odb $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef $(ECO_DB)
+capture-timing: $(BUILD)/6_final.odb $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef $(ECO_DB) $(GRADE_DB)
 	@mkdir -p build/capture
 	CAPTURE_DB=$(BUILD)/6_final.odb CAPTURE_PARASITICS=$(ECO)/base_signoff/parasitics CAPTURE_REPORT=build/capture/base.rpt \
 	  $(OPENROAD) scripts/capture_timing.tcl
 	CAPTURE_DB=$(ECO_DB) CAPTURE_PARASITICS=$(ECO_LAST:.odb=_parasitics) CAPTURE_REPORT=build/capture/eco.rpt \
 	  $(OPENROAD) scripts/capture_timing.tcl
+	CAPTURE_DB=$(GRADE_DB) CAPTURE_PARASITICS=$(GRADE_LAST:.odb=_parasitics) CAPTURE_REPORT=build/capture/grade_100.rpt \
+	  $(OPENROAD) scripts/capture_timing.tcl
 
-# Release runs of both configurations, side by side, once runs/signoff.csv
+# Release runs of the three revisions, side by side, once runs/signoff.csv
 # holds the figures that make signoff recorded: every check with the
 # release bars, nothing open, and the figures held to the record
-release: $(BUILD)/6_final.gds $(ECO)/eldorado_bac_82.gds $(ECO)/eldorado_bac_82.sdc
-	signoff run signoff/eldorado_bac.toml --release --out build/release_base -j 7 & base=$$!; \
-	  signoff run signoff/eldorado_bac_eco.toml --release --out build/release_eco -j 7 & eco=$$!; \
-	  base_code=0; wait $$base || base_code=$$?; eco_code=0; wait $$eco || eco_code=$$?; \
-	  echo "release: base exit $$base_code, 82 MHz exit $$eco_code"; test $$base_code -eq 0 -a $$eco_code -eq 0
+release: $(BUILD)/6_final.gds $(ECO)/eldorado_bac_82.gds $(ECO)/eldorado_bac_82.sdc $(GRADE)/eldorado_bac_100.gds $(GRADE)/eldorado_bac_100.sdc
+	signoff run signoff/eldorado_bac.toml --release --out build/release_base -j $(SIGNOFF_JOBS) & base=$$!; \
+	  signoff run signoff/eldorado_bac_eco.toml --release --out build/release_eco -j $(SIGNOFF_JOBS) & eco=$$!; \
+	  signoff run signoff/eldorado_bac_100.toml --release --out build/release_100 -j $(SIGNOFF_JOBS) & grade=$$!; \
+	  base_code=0; wait $$base || base_code=$$?; eco_code=0; wait $$eco || eco_code=$$?; grade_code=0; wait $$grade || grade_code=$$?; \
+	  echo "release: base exit $$base_code, 82 MHz exit $$eco_code, 100 MHz exit $$grade_code"; \
+	  test $$base_code -eq 0 -a $$eco_code -eq 0 -a $$grade_code -eq 0

@@ -42,8 +42,11 @@ $(BUILD)/6_1_fill.odb: private export FINISH_OUTPUT := 6_1_fill
 $(BUILD)/6_1_fill.odb: $(STAMPS)/fill $(BUILD)/5_2_detail_route.odb
 	$(call run_stage,6_1_fill,finish)
 
-# Parasitics of the filled database as sign-off extracts them
-$(BUILD)/signoff_parasitics/parasitics/ss_100C_1v60.spef: $(BUILD)/6_1_fill.odb signoff/eldorado_bac.toml
+# Parasitics of the filled database as sign-off extracts them, redone when
+# the database or the sign-off configuration changes in content
+$(STAMPS)/signoff_parasitics: $(STAMPS)/fill signoff/eldorado_bac.toml FORCE
+	$(stamp)
+$(BUILD)/signoff_parasitics/parasitics/ss_100C_1v60.spef: $(STAMPS)/signoff_parasitics | $(BUILD)/6_1_fill.odb
 	signoff run signoff/eldorado_bac.toml --only parasitics -D stage=6_1_fill --out $(BUILD)/signoff_parasitics -j 3
 
 # First repair round on the routed and filled database, with the
@@ -67,7 +70,9 @@ $(BUILD)/6_2_eco.odb: $(STAMPS)/eco $(ECO_INPUT) $(ECO_PARASITICS)/ss_100C_1v60.
 eco: $(BUILD)/6_2_eco.odb
 
 # Parasitics of the first round's result as sign-off extracts them
-$(BUILD)/signoff_parasitics_2/parasitics/ss_100C_1v60.spef: $(BUILD)/6_2_eco.odb signoff/eldorado_bac.toml
+$(STAMPS)/signoff_parasitics_2: $(STAMPS)/eco $(STAMPS)/signoff_parasitics signoff/eldorado_bac.toml FORCE
+	$(stamp)
+$(BUILD)/signoff_parasitics_2/parasitics/ss_100C_1v60.spef: $(STAMPS)/signoff_parasitics_2 | $(BUILD)/6_2_eco.odb
 	signoff run signoff/eldorado_bac.toml --only parasitics -D stage=6_2_eco --out $(BUILD)/signoff_parasitics_2 -j 3
 
 # Second repair round on them, with the clock tree left as the first round

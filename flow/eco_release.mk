@@ -18,8 +18,11 @@ $(ECO)/eldorado_bac_82.sdc: $(ECO_BASE_SDC) eco/eldorado_bac_82_sdc.patch
 
 eco-sdc: $(ECO)/eldorado_bac_82.sdc
 
-# Sign-off's parasitics of the base's final database
-$(ECO)/base_signoff/parasitics/ss_100C_1v60.spef: $(BUILD)/6_final.odb
+# Sign-off's parasitics of the base's final database, redone when the
+# database or the sign-off configuration changes in content
+$(STAMPS)/base_signoff: $(STAMPS)/finish signoff/eldorado_bac.toml FORCE
+	$(stamp)
+$(ECO)/base_signoff/parasitics/ss_100C_1v60.spef: $(STAMPS)/base_signoff | $(BUILD)/6_final.odb
 	signoff run signoff/eldorado_bac.toml --only parasitics --out $(ECO)/base_signoff -j 3
 
 # Rounds, each a settings file of eco/ for the round scripts. Round 1
@@ -46,7 +49,7 @@ $(ECO_DB): $(ECO_LAST)
 # Sign-off of the ECO database against the same limits
 .PHONY: signoff-eco
 signoff-eco: $(ECO)/eldorado_bac_82.gds $(ECO)/eldorado_bac_82.sdc
-	signoff run signoff/eldorado_bac_eco.toml --record --out build/signoff_eco -j 7
+	signoff run signoff/eldorado_bac_eco.toml --record --out build/signoff_eco -j $(SIGNOFF_JOBS)
 
 # DEF and GDS of the ECO database, streamed as the base's. KLayout finds
 # the LEFs that the technology file names relative to the DEF's folder,

@@ -88,7 +88,7 @@ $(eval $(call handoff_views,$(HANDOFF_BASE_NAME),$(HANDOFF_BASE_DB),$(HANDOFF_BA
 
 include flow/eco_release.mk
 
-# Views of both revisions
+# Views of the three revisions
 .PHONY: handoff
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-100
 

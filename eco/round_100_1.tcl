@@ -1,0 +1,42 @@
+# Eldorado-BAC 100 MHz, round 1
+
+# Repair the base's final database on sign-off's own parasitics of it, at
+# the 100 MHz pixel period, with eco/grade_round.tcl
+set input build/flow/6_final.odb
+set parasitics build/eco/base_signoff/parasitics
+set sdc build/eco100/eldorado_bac_100.sdc
+set output build/eco100/round_1/eldorado_bac_100
+set clock_slew 0
+set scan_held 1
+
+# Useful skew at the cause of the resampler's misses: the stage-2 gate
+# (352 registers, among them every early_q register) takes its clock
+# 2.598 ns after the pin at ss, and its registers capture 0.49 to 0.64 ns
+# before the coefficient branch that launches into them. A delay cell
+# ahead of the gate moves the branch 0.362 ns later at ss and 0.131 ns at
+# ff. Paths out of the branch keep at least 1.354 ns of setup slack, and
+# hold into it had at least 0.179 ns at ff.
+#
+# The lane-0 detector's imbalance registers miss by up to 0.333 ns on a
+# path of 21 cells from the window; repair_timing stopped at +0.146 ns on
+# it in the first attempt with skew at the resampler alone. Its stage-1
+# gate gets a clock buffer, 0.241 ns later at ss and 0.089 ns at ff; paths
+# out of that branch keep at least 1.254 ns, and hold into it had at least
+# 0.120 ns at ff (runs/eco_100.rst).
+set clock_delays {
+  {resampler/gate[2].stage_gate/gate_cell sky130_fd_sc_hd__clkdlybuf4s15_1}
+  {g_lane[0].detector/gate[1].stage_gate/gate_cell sky130_fd_sc_hd__clkbuf_4}
+}
+
+# Setup margin: the first attempt's repair read +0.104 ns on its
+# estimates, its own extraction -0.005 ns (0.109 ns lost to routing), and
+# at 82 MHz sign-off read 0.078 ns less than the round's own extraction;
+# 0.25 ns leaves about 0.06 ns over both.
+set setup_margin 0.25
+
+# Hold, slew, capacitance and wire margins as in the 82 MHz round
+set hold_margin 0.05
+set shift_hold_margin 0.05
+set slew_margin 20
+set cap_margin 10
+set max_wire_length 500
