@@ -51,8 +51,7 @@ the patched file).
 +# mean arrival while the crossing bound above leaves out the configuration
 +# clock's latency, each would have to reach its register, 1.3 mm and
 +# 0.9 mm from the pin, in about 0.8 ns. Each is bounded instead to one
-+# period of the configuration
-+# clock, its register's own. The shift mode times both paths at 25 MHz
-+# with the scan budgets.
++# period of the configuration clock, its register's own. The shift mode
++# times both paths at 25 MHz with the scan budgets.
 +set_max_delay 50.0 -ignore_clock_latency -from [get_ports {scan_in[0]}] -to [get_pins {regs/staging_coef[11][5]$_SDFFCE_PN0P_/SCD}]
 +set_max_delay 50.0 -ignore_clock_latency -from [get_ports {scan_in[1]}] -to [get_pins {regs/staging_hf_threshold[5]$_SDFFE_PP1P_/SCD}]

@@ -17,6 +17,10 @@ $(GRADE)/eldorado_bac_100.sdc: $(ECO_BASE_SDC) eco/eldorado_bac_100_sdc.patch
 	cp $< $@.new
 	patch --no-backup-if-mismatch --silent $@.new eco/eldorado_bac_100_sdc.patch
 	@if grep -n '12\.658' $@.new; then echo "grade: the base's pixel period is left in $@"; rm $@.new; exit 1; fi
+	@added=$$(awk '/^@@/ { hunk = 1; next } hunk && /^\+/ { n++ } hunk && /^-/ { n-- } END { print n + 0 }' eco/eldorado_bac_100_sdc.patch); \
+	  grown=$$(( $$(wc -l <$@.new) - $$(wc -l <$<) )); \
+	  if [ "$$added" -ne "$$grown" ]; then \
+	    echo "grade: the patch adds $$added lines but $@ grew by $$grown: a hunk's line count is wrong"; rm $@.new; exit 1; fi
 	mv $@.new $@
 	@echo "grade: $@ has a pixel period of $$(awk '/-name pix_clk/ { print $$5 }' $@) ns"
 
