@@ -166,11 +166,13 @@ own-checks: $(BUILD)/3_3_detail_place.odb
 # runs of the base, of the 82 MHz database and of the 100 MHz database,
 # which record their figures in runs/signoff.csv, and the project's own
 # checks on the final database and the scan capture timing of all three.
-# Each run takes SIGNOFF_JOBS of the 15 cores, so that three runs fill them.
+# The databases are built first, one stage at a time, and then each run
+# takes SIGNOFF_JOBS of the 15 cores, so that three runs fill them.
 # -k lets each go on when another fails.
 SIGNOFF_JOBS ?= 5
 .PHONY: signoff signoff-base own-final release
 signoff:
+	$(MAKE) --no-print-directory $(BUILD)/6_final.gds $(ECO)/eldorado_bac_82.gds $(GRADE)/eldorado_bac_100.gds
 	$(MAKE) --no-print-directory -k -j 4 signoff-base signoff-eco signoff-100 own-final
 
 signoff-base: $(BUILD)/6_final.gds

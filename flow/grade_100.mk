@@ -56,17 +56,27 @@ $(eval $(call grade_round,2,$(GRADE)/round_1/eldorado_bac_100.odb))
 $(GRADE_DB): $(GRADE_LAST)
 	cp $< $@
 
-# Timing of the base at the grade's period on sign-off's parasitics, and of
-# the grade database on the last round's own extraction (slow and fast
-# corners only), as eco/grade_timing.tcl reports it
-grade-timing: $(BUILD)/6_final.odb $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef $(GRADE)/eldorado_bac_100.sdc $(GRADE_DB)
-	@mkdir -p $(GRADE)/timing
+# Timing of the base at the grade's period on sign-off's parasitics, with
+# the base's SDC at 10.000 ns alone and with the grade's SDC, and of the
+# grade database on the last round's own extraction (slow and fast corners
+# only), as eco/grade_timing.tcl reports it
+$(GRADE)/timing/base_period_only.sdc: $(ECO_BASE_SDC)
+	@mkdir -p $(@D)
+	sed 's/12\.658/10.000/g' $< >$@
+
+GRADE_TIMING = $(OPENROAD) eco/grade_timing.tcl >$(GRADE)/timing/$(1).log 2>&1 \
+  || { echo "grade: timing of $(1) failed, see $(GRADE)/timing/$(1).log"; exit 1; }
+
+grade-timing: $(BUILD)/6_final.odb $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef $(GRADE)/eldorado_bac_100.sdc \
+  $(GRADE)/timing/base_period_only.sdc $(GRADE_DB)
+	GRADE_DB=$(BUILD)/6_final.odb GRADE_SDC=$(GRADE)/timing/base_period_only.sdc GRADE_PARASITICS=$(ECO)/base_signoff/parasitics \
+	  GRADE_REPORT=$(GRADE)/timing/base_period_only.rpt $(call GRADE_TIMING,base_period_only)
 	GRADE_DB=$(BUILD)/6_final.odb GRADE_SDC=$(GRADE)/eldorado_bac_100.sdc GRADE_PARASITICS=$(ECO)/base_signoff/parasitics \
-	  GRADE_REPORT=$(GRADE)/timing/base.rpt $(OPENROAD) eco/grade_timing.tcl >$(GRADE)/timing/base.log 2>&1
+	  GRADE_REPORT=$(GRADE)/timing/base.rpt $(call GRADE_TIMING,base)
 	GRADE_DB=$(GRADE_DB) GRADE_SDC=$(GRADE)/eldorado_bac_100.sdc GRADE_PARASITICS=$(GRADE_LAST:.odb=_parasitics) \
 	  GRADE_CORNERS="slow ss_100C_1v60 fast ff_n40C_1v95" \
-	  GRADE_REPORT=$(GRADE)/timing/grade.rpt $(OPENROAD) eco/grade_timing.tcl >$(GRADE)/timing/grade.log 2>&1
-	@grep -h "^setup\|^hold\|^electrical" $(GRADE)/timing/base.rpt $(GRADE)/timing/grade.rpt
+	  GRADE_REPORT=$(GRADE)/timing/grade.rpt $(call GRADE_TIMING,grade)
+	@grep -H "^setup slow\|^hold\|^electrical" $(GRADE)/timing/base_period_only.rpt $(GRADE)/timing/base.rpt $(GRADE)/timing/grade.rpt
 
 # Sign-off of the grade database against the same limits
 signoff-100: $(GRADE)/eldorado_bac_100.gds $(GRADE)/eldorado_bac_100.sdc
