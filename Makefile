@@ -165,7 +165,8 @@ own-checks: $(BUILD)/3_3_detail_place.odb
 # Every stage from a clean checkout, then side by side the whole sign-off
 # runs of the base, of the 82 MHz database and of the 100 MHz database,
 # which record their figures in runs/signoff.csv, and the project's own
-# checks on the final database and the scan capture timing of all three.
+# checks on the final database, the scan shift through every chain of all
+# three databases and their scan capture timing.
 # The databases are built first, one stage at a time, and then each run
 # takes SIGNOFF_JOBS of the 15 cores, so that three runs fill them.
 # -k lets each go on when another fails.
@@ -183,6 +184,8 @@ own-final: $(BUILD)/6_final.odb $(ECO_DB) $(GRADE_DB) $(ECO)/base_signoff/parasi
 	tests/fourstate.sh
 	tests/gate_activity.sh
 	tests/scan_shift.sh $(BUILD)/6_final.odb
+	tests/scan_shift.sh $(ECO_DB)
+	tests/scan_shift.sh $(GRADE_DB)
 	$(MAKE) --no-print-directory capture-timing
 
 # Scan capture timing with both clocks on one tester waveform: the base
