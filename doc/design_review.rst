@@ -118,3 +118,59 @@ one's acknowledge fell (now excluded by the interface), the depth of the median
 network against five stages, reads while the pixel domain is in reset (now
 defined), a port blocked by a ``STATUS`` write during a long pixel reset, and
 unreset synchronizers at power-on.
+
+Review of the 100 MHz grade
+---------------------------
+
+The plan of the 100 MHz speed grade (the changed sections of the
+specification, the constraint patch, the round settings and the grade's
+sign-off configuration) was read against the requirements before its
+release build. Rows marked "no change" were answered from figures that the
+plan did not hold.
+
+===== ============================================ ======== ============================================ ====================
+id    failing case                                 severity fix                                          covered by
+===== ============================================ ======== ============================================ ====================
+G-1   The requirements name a 79 MHz base and an   low      No change. The grade is a third revision     ``signoff_full``,
+      82 MHz revision only.                                 beside the two, which stay as released.      ``signoff_eco``
+G-2   The plan gave no 100 MHz result or count of  high     The record gives WNS, hold, slew and cells   ``signoff_100``;
+      cells touched, so closure was unsupported.            touched for each round and the whole run.    runs/eco_100.rst
+G-3   The 50 ns bound hides a path that reads      high     Kept as a bound, since sign-off's            ``signoff_100``
+      -0.503 ns at 10 ns; shift, capture and the            constrained check needs crossings bounded.   (shift mode),
+      match of each pin pattern were not shown.             The shift mode times both paths at 25 MHz,   ``make
+                                                            capture mode has no hold check between the   capture-timing``,
+                                                            clocks there, and each pattern names one     sdc and exceptions
+                                                            pin (slack +39.5 and +39.9 ns on the base).  checks
+G-4   Hold into the delayed branches at ff falls   high     The round repairs hold at ff with a 0.05 ns  ``signoff_100``
+      to 0.048 and 0.031 ns, under the margin.              margin after the delays (17 cells in         hold at ff and tt
+                                                            round 1).
+G-5   Shift hold and capture were not rechecked    high     Each round repairs shift-mode hold; capture  ``signoff_100``
+      after the delays; capture hold inside                 timing is run on the grade database: inside  (shift mode),
+      ``pix_clk`` was +0.038 ns at ff.                      ``pix_clk`` +0.054 ns at ff, and the same    ``make
+                                                            417 endpoints from ``cfg_clk`` to            capture-timing``
+                                                            ``pix_clk`` to mask as in the base.
+G-6   Port budgets and port-register skew were     medium   The budget table gives the 10.000 ns         ``signoff_100``
+      not given at 10.000 ns; the delays move the           budgets; port registers lie within 0.365 ns  clocks check
+      pixel mean by about 40 ps.                            of the moved mean (bound 0.5 ns).
+G-7   The SRAM read path had no 100 MHz budget.    medium   The table gives 4.05 ns, as an estimate.     ``signoff_100``
+                                                                                                         slack
+G-8   The 71 and 78 ps offsets of the setup        medium   The record compares sign-off with the        ``signoff_100``
+      margin were measured on the scan path, which          round's own extraction on the repaired
+      the grade bounds.                                     functional endpoint.
+G-9   A 20% slew margin does not cover the         medium   Round 2 repairs on round 1's extraction, and ``signoff_100``
+      estimate's error; the slew at the delayed             the record gives the slew at both gate       electrical and
+      gates' clock pins was not given.                      pins.                                        clocks checks
+G-10  Equivalence is proved with ``scan_en`` at 0, medium   The scan shift simulation runs through every ``tests/scan_shift.sh``
+      so a broken chain would pass.                         chain of each ECO database in ``make         in ``make signoff``
+                                                            signoff``.
+G-11  ``[frozen]`` holds neither the met4 power    low      No change. met4 carries signal routes that   ``signoff_100``
+      stripes nor the SRAM places directly.                 the rounds edit; the rounds edit no special  grid and macros
+                                                            net, and a moved SRAM or stripe breaks the   checks
+                                                            grid check through the held via4 cuts.
+G-12  The count of 35,773 cites release 1.0 while  low      The base of releases 1.0 and 1.1 is one      ``signoff_100``
+      the figures come from later builds; a                 database; a cell both resized and moved      frozen check
+      resized and moved cell may count twice.               counts under both, as the frozen check
+                                                            counts it.
+G-13  The mean latency reads 4.467 ns in one place low      Each figure names the script that made it.   none needed
+      and 4.466 ns in another.
+===== ============================================ ======== ============================================ ====================

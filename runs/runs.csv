@@ -43,3 +43,10 @@ release_1_1_base,release 1.1,6_final (signoff_full),,,0.038,2.084,,0,384307,"mak
 release_1_1_82,release 1.1,ECO database (signoff_eco),,,0.050,1.492,,0,385226,"output of round 1: SIGNOFF PASS, 30 checks; frozen 66 added, 0 removed, 12 resized, 6 moved, 0.23%"
 release_1_1_run_base,release 1.1,6_final (release_base),,,0.038,2.084,,0,384307,"signoff run --release at f84208b: SIGNOFF PASS, 30 checks, record 18 of 18"
 release_1_1_run_82,release 1.1,ECO database (release_eco),,,0.050,1.492,,0,385226,"signoff run --release at f84208b: SIGNOFF PASS, 31 checks, record 19 of 19"
+grade_100_base,release 1.1 base,6_final at 10.000 ns (eco/grade_timing.tcl),-0.503,-2.823,0.038,-0.399,,,384307,"sign-off's parasitics of the released base; period-only SDC; 15 endpoints below 0, scan_in[0] path worst; -0.399 with the grade SDC's two scan bounds"
+grade_100_attempt_1,trial,round (eco/round.tcl) own extraction,-0.005,-0.005,0.049,-0.005,,0,,"margin 0.10 ns, no skew; estimate +0.104 lost 0.109 ns to routing; 3 slew misses on net6263; 148 cells"
+grade_100_attempt_2,trial,round (eco/grade_round.tcl) own extraction,-0.033,-0.033,0.049,0.161,,0,,"delay at resampler stage 2, margin 0.25 ns; setup repair stopped at +0.146 on the lane-0 detector (RSZ-0062); worst scan_in[1]"
+grade_100_attempt_3,trial,round own extraction,-0.297,-0.297,0.049,0.188,,0,,"delays at resampler stage 2 and lane-0 detector stage 1; scan_in[1] path rebuffered to -0.297, led to its bound"
+grade_100_trial_round_1,trial,round 1 own extraction,0.187,0.000,0.049,0.187,,0,,"both delays and both scan bounds, 7 threads; 3 slew misses; 139 cells"
+grade_100_trial_round_2,trial,round 2 own extraction,0.253,0.000,0.054,0.253,,0,,"on round 1's extraction; 0 slew misses; 16 cells more"
+grade_100_trial_signoff,trial,trial round 2 (signoff_100_dev),,,0.054,0.253,,0,385580,"whole run without --record at 8351e22 on the 7-thread trial rounds: 30 checks pass, record not run; 0.43% touched, 93.7 mW"
