@@ -10,23 +10,38 @@ the scan pins are on the south edge.
 Hand-off views
 --------------
 
-Two revisions ship. The base database is signed off at 79 MHz. The 82 MHz
+Three revisions ship. The base database is signed off at 79 MHz. The 82 MHz
 revision is the base after ECO round 1 (``eco/round_1.tcl``), which may only
 resize, buffer, clone or move standard cells; its registers, pins, SRAMs,
-power grid and outline are those of the base, so you can exchange the two
-in the floorplan of the chip. The base already meets 12.195 ns at every
-corner, so the round repairs only what its margins ask for. It adds 66
+power grid and outline are those of the base, so you can exchange the
+revisions in the floorplan of the chip. The base already meets 12.195 ns at
+every corner, so the round repairs only what its margins ask for. It adds 66
 buffers (58 for slew and long wires, 8 for hold at ff) and 4 antenna
 diodes, resizes 12 cells and removes none. Six of the resized cells moved,
 so sign-off's frozen check counts 84 of the 35,773 standard cells touched
-(0.23%). The 82 MHz functional SDC has a pixel period of 12.195 ns, and
-every bound that follows from the period with it. The port budgets in ns
-and the shift SDC are the same in both revisions. Both revisions are
-signed off (README).
+(0.23%).
 
-``make handoff`` builds the views of both revisions, the base's under
-``build/handoff/eldorado_bac/`` and those of the 82 MHz database under
-``build/handoff/eldorado_bac_82/``:
+The 100 MHz speed grade is the base after two rounds of its own
+(``eco/round_100_1.tcl`` and ``eco/round_100_2.tcl``) under the same rules.
+Its first round puts a clock delay cell ahead of each of two clock gates
+(the resampler's stage 2 and the lane-0 detector's stage 1), so those
+branches' registers are clocked 0.36 ns and 0.24 ns later at ss. The two
+rounds add 92 cells (63 buffers for slew and long wires, 9 setup buffers,
+18 hold delay cells and the 2 clock delay cells) and 5 antenna diodes,
+resize 44 cells and remove none. With 18 cells moved, sign-off's frozen
+check counts 154 of the 35,773 standard cells touched (0.43%).
+
+Each ECO revision's functional SDC has its own pixel period (12.195 ns and
+10.000 ns) and every bound that follows from the period with it; the
+100 MHz SDC also bounds the paths from ``scan_in[0]`` and ``scan_in[1]`` to
+the first registers of chains 0 and 1 to one configuration period, since
+they carry no data in functional mode. The port budgets in ns and the shift
+SDC are the same in all three revisions. All three are signed off (README).
+
+``make handoff`` builds the views of the three revisions, the base's under
+``build/handoff/eldorado_bac/``, those of the 82 MHz database under
+``build/handoff/eldorado_bac_82/`` and those of the 100 MHz database under
+``build/handoff/eldorado_bac_100/``:
 
 ========================================  ===========================================
 file                                      content
@@ -51,11 +66,11 @@ scan ports from the shift SDC. The SRAMs have typical views only: every path
 through an SRAM, at every corner, is an estimate that rests on the typical
 model with 10% of derate each way. The LEF carries no antenna values.
 
-The block draws 83.0 mW on the bench's workload at ss (84.5 mW at 82 MHz),
-and its static IR drop from the met5 pins at its west and east edges is
-0.68% of the supply on the worse rail (10.9 mV; 0.70% and 11.2 mV at
-82 MHz), against a 2.5% limit (whole sign-off runs of
-runs/release_1_1.rst). Your grid's drop to those pins adds to it, so leave
+The block draws 83.0 mW on the bench's workload at ss (84.5 mW at 82 MHz
+and 93.7 mW at 100 MHz), and its static IR drop from the met5 pins at its
+west and east edges is 0.68% of the supply on the worse rail (10.9 mV;
+0.70% and 11.2 mV at 82 MHz, 0.81% and 13.0 mV at 100 MHz), against a 2.5%
+limit (whole sign-off runs of runs/release_1_2.rst). Your grid's drop to those pins adds to it, so leave
 the block that share of your own budget. Both figures are estimates, since
 the SRAMs' power comes from their typical view. Fill the block's area with
 your own metal fill; the block's GDS holds fill cells only.
@@ -63,20 +78,23 @@ your own metal fill; the block's GDS holds fill cells only.
 The port budgets count from the mean arrival of each clock at the block's
 registers, which the top must allow for:
 
-=========== ========= ========= =========
-clock       ss        tt        ff
-=========== ========= ========= =========
-``pix_clk`` 4.47 ns   2.53 ns   1.68 ns
-``cfg_clk`` 2.27 ns   1.28 ns   0.86 ns
-=========== ========= ========= =========
+==================== ========= ========= =========
+clock                ss        tt        ff
+==================== ========= ========= =========
+``pix_clk``          4.47 ns   2.53 ns   1.68 ns
+``pix_clk``, 100 MHz 4.50 ns   2.55 ns   1.69 ns
+``cfg_clk``          2.27 ns   1.28 ns   0.86 ns
+==================== ========= ========= =========
 
-These arrivals are the same in both revisions and both modes.
+These arrivals are the same in the base and the 82 MHz revision and in both
+modes. The 100 MHz revision's clock delay cells move the pixel clock's mean
+arrival by up to 0.04 ns.
 
 Clocks and resets
 -----------------
 
-Drive ``pix_clk`` at 79 MHz (82 MHz for the faster speed grade, from the ECO
-database) and ``cfg_clk`` at 20 MHz, from the sensor sequencer, with no phase
+Drive ``pix_clk`` at 79 MHz (82 MHz or 100 MHz for the faster speed grades,
+from their ECO databases) and ``cfg_clk`` at 20 MHz, from the sensor sequencer, with no phase
 relation between them. The block's timing assumes a ``clkbuf_8`` driving each
 clock pin and a ``buf_4`` driving every other input.
 

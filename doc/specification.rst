@@ -291,8 +291,8 @@ Clocks and modes
 =========== ============================================ ======================
 clock       func                                         shift
 =========== ============================================ ======================
-``pix_clk`` 12.658 ns (79 MHz); 12.195 ns (82 MHz) in    40 ns
-            the ECO database
+``pix_clk`` 12.658 ns (79 MHz); 12.195 ns (82 MHz) and   40 ns
+            10.000 ns (100 MHz) in the ECO revisions
 ``cfg_clk`` 50 ns, asynchronous to ``pix_clk``           40 ns, the same
                                                          waveform as
                                                          ``pix_clk``
@@ -338,26 +338,111 @@ datapath gate is closed during horizontal and vertical blanking. Words of the
 virtual passes count as valid words. Valid and control registers are never
 gated.
 
+Spread of the pixel tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder takes each clock gate as one sink of the pixel tree and
+builds a tree of its own below it. In the released base at ss, the pixel
+clock reaches its 3,409 registers 4.466 ns after its pin on average (4.467
+ns over 3,417 sinks in the reading of ``make capture-timing``), from
+3.735 ns to 5.571 ns. The earliest sinks are the SRAMs of macros 0 and 4, at
+the west end of the south and north rows, whose clock pins are active on the
+falling edge in their Liberty; the earliest flip-flops are the read-capture
+registers of macros 1 and 2 (3.92 ns). The latest is ``gi_shift_q[3]`` of
+the lane-0 detector (5.571 ns). Measured by ``eco/grade_timing.tcl`` on
+sign-off's parasitics of the base (``make grade-timing``, report
+``build/eco100/timing/base.rpt``), by branch:
+
+================================= ========== ============= ======== ===========
+branch (gate)                     registers  gate input,   delay    registers,
+                                             ns            buffers  ns
+                                                           above
+================================= ========== ============= ======== ===========
+resampler stage 2                 352        2.598         0        4.05-4.17
+resampler stages 1 and 3,         84-360     2.88          0        4.19-4.42
+window, shift
+SRAM capture 1, 2, 6              24 each    2.98-3.24     0        3.92-4.16
+ungated registers                 713        (root)        --       4.22-4.50
+resampler coefficients            270        3.286         0        4.63-4.74
+detector stage 1 (both lanes)     47 each    3.53          4        4.43-4.48
+median stages 4-5, blend,         12-60      3.95-4.05     2        4.78-5.03
+output
+lane-1 median stages 2-3,         5-37       4.35-4.59     3-4      5.17-5.57
+detector stages 2-5 and
+settings, resampler stages 4-5,
+SRAM capture 7
+================================= ========== ============= ======== ===========
+
+The table gives the main branches; the report lists all 53 of the pixel clock. The large
+branches take 1.4 to 1.5 ns below their gate (three levels of buffers), the
+small ones 0.8 to 1.1 ns (two levels). To balance them, the tree builder
+put the gates at different depths of the pixel tree and added 2 to 4 delay
+buffers (``delaybuf_*``) above the gates of the small branches. The gate
+inputs so spread over 2.0 ns while the branches below them differ by 0.3 to
+0.7 ns, and the small branches end about 1.1 ns after the large ones. The
+latest registers, in the detectors and the last resampler and median
+stages, lie in the eastern part of the channel (x from 2,420 to 3,075 um);
+the earliest flip-flops, the read-capture registers of macros 1 and 2, lie
+along the read ports of the south macro row (x from 937 to 1,970 um), and
+the earliest sinks of all, the SRAMs of macros 0 and 4, at the west end.
+The port registers lie within 0.405 ns of the mean, which sign-off's
+check of port registers bounds. The configuration tree spreads over
+0.37 ns (2.010 to 2.384 ns).
+
+At 100 MHz the skew works against the resampler's paths from the
+coefficient branch to the stage-2 branch (capture 0.49 to 0.64 ns earlier
+than launch), and for the detector's paths from the window (0.09 to 0.14 ns
+later); runs/eco_100.rst lists each failing path with its skew.
+
 Timing budgets
 --------------
 
 The budgets below are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV.
 
-============================== ===========================================
-path                           budget
-============================== ===========================================
-register to register           12.658 - 0.37 = 12.29 ns, less the derate
-input pin to register          12.658 - 5.5 - 0.37 = 6.79 ns
-register to output pin         12.658 - 6.1 - 0.37 = 6.19 ns
-SRAM read to capture register  6.33 - 0.37 - 0.53 x 1.10 = 5.4 ns (estimate)
-register port                  50 - 20 - 0.37 = 29.6 ns
-============================== ===========================================
+============================== =========================================== ===============================
+path                           budget at 79 MHz                            at 100 MHz
+============================== =========================================== ===============================
+register to register           12.658 - 0.37 = 12.29 ns, less the derate   10.0 - 0.37 = 9.63 ns
+input pin to register          12.658 - 5.5 - 0.37 = 6.79 ns               10.0 - 5.5 - 0.37 = 4.13 ns
+register to output pin         12.658 - 6.1 - 0.37 = 6.19 ns               10.0 - 6.1 - 0.37 = 3.53 ns
+SRAM read to capture register  6.33 - 0.37 - 0.53 x 1.10 = 5.4 ns          5.0 - 0.37 - 0.53 x 1.10 =
+                               (estimate)                                  4.05 ns (estimate)
+register port                  50 - 20 - 0.37 = 29.6 ns                    the same
+============================== =========================================== ===============================
 
 A full adder or a mux4 takes about 1.2 ns at the slow corner, so a stage holds
-about eight such levels once the scan mux and the clock gate are counted. At
-82 MHz every path loses 0.463 ns, so the base database is closed with about
-0.3 ns of setup margin to keep the ECO within its budget of 4% of the
-standard cells.
+about eight such levels once the scan mux and the clock gate are counted.
+
+Measured setup margins at ss, each from the whole sign-off run of its
+revision and from ``eco/grade_timing.tcl`` (OpenROAD's timer on the same
+database, with sign-off's parasitics for the base and the last round's own
+extraction for the ECO revisions), which also gives the worst path that
+carries functional data:
+
+=============== ===================== ============================== =====================
+revision        sign-off setup WNS    ``grade_timing``: worst path   ``grade_timing``:
+                (whole run)                                          worst functional path
+=============== ===================== ============================== =====================
+base, 12.658 ns +2.084 ns             +2.155 ns, ``scan_in[0]`` to   +2.259 ns, resampler
+                (``signoff_full``)    SCD of                         ``early_q``
+                                      ``regs/staging_coef[11][5]``
+82 MHz,         +1.492 ns             +1.570 ns, the same            +1.794 ns, resampler
+12.195 ns       (``signoff_eco``)                                    ``early_q``
+100 MHz,        +0.253 ns             +0.253 ns, resampler           +0.253 ns, the same
+10.000 ns       (``signoff_100``)     ``early_q``
+=============== ===================== ============================== =====================
+
+The base and 82 MHz figures are those of the release 1.1 build
+(runs/release_1_1.rst), which the release 1.2 build repeats
+(runs/release_1_2.rst); the 100 MHz figures are the release 1.2 build's.
+
+The base was not closed to a set margin. The 82 MHz round needed no setup
+repair (runs/eco_82.rst); at 100 MHz the base misses by 0.399 ns on
+functional paths, and the grade's rounds close it with useful skew and
+sizing (runs/eco_100.rst). In the base and the 82 MHz revision the worst
+setup path is the scan input path, which carries no data in the ``func``
+mode and meets the pixel-period bound there; the 100 MHz SDC bounds it and
+its twin from ``scan_in[1]`` to one configuration period (see Timing ECO).
 
 Size
 ----
@@ -470,6 +555,30 @@ them, so the budget is 1,430 instances. Sign-off's ``[frozen]`` check counts
 the cells added, removed, resized and moved by the same rule, and a moved
 cell is any cell of the base whose place or orientation changed, resized or
 not.
+
+The 100 MHz revision is a speed grade made from the same base by the same
+rules, with its own rounds, under the same budget of 1,430 instances
+counted against the base. Its functional constraints are the base's,
+patched by ``eco/eldorado_bac_100_sdc.patch``: the pixel period is
+10.000 ns with every bound of one pixel period, and the two paths from
+``scan_in[0]`` and ``scan_in[1]`` to the SCD pins of the configuration
+registers that start chains 0 and 1 are bounded to one configuration
+period (50 ns). Those paths carry no data while ``scan_en`` is 0, and in
+``func`` mode the scan ports' budget counts from the pixel clock's mean
+while the crossing bound leaves out the configuration clock's latency,
+which would leave about 0.8 ns to cross 0.9 to 1.3 mm. No other path has
+an exception of the grade. The ``shift`` mode is unchanged.
+
+Each round of the grade is a settings file ``eco/round_100_N.tcl`` for
+``eco/grade_round.tcl``, which runs ``eco/grade_repair.tcl``: the
+functional repair of ``eco/repair.tcl`` with delay cells put ahead of
+named clock gates and a second slew repair after the setup repair. Round 1
+delays the resampler's stage-2 branch by a ``clkdlybuf4s15_1`` (0.362 ns
+at ss), whose registers captured 0.49 to 0.64 ns before the coefficient
+branch that launches into them, and the lane-0 detector's stage-1 branch
+by a ``clkbuf_4`` (0.241 ns), then repairs at a setup margin of 0.25 ns;
+round 2 repairs round 1's result on its own extraction. The margins and
+their reasons are in runs/eco_100.rst.
 
 Power grid
 ----------

@@ -50,3 +50,6 @@ grade_100_attempt_3,trial,round own extraction,-0.297,-0.297,0.049,0.188,,0,,"de
 grade_100_trial_round_1,trial,round 1 own extraction,0.187,0.000,0.049,0.187,,0,,"both delays and both scan bounds, 7 threads; 3 slew misses; 139 cells"
 grade_100_trial_round_2,trial,round 2 own extraction,0.253,0.000,0.054,0.253,,0,,"on round 1's extraction; 0 slew misses; 16 cells more"
 grade_100_trial_signoff,trial,trial round 2 (signoff_100_dev),,,0.054,0.253,,0,385580,"whole run without --record at 8351e22 on the 7-thread trial rounds: 30 checks pass, record not run; 0.43% touched, 93.7 mW"
+release_1_2_base,release 1.2,6_final (signoff_full),,,0.038,2.084,,0,384307,"make signoff at f76e08b in the clean build begun at 10053a3: SIGNOFF PASS, 29 checks; final DEF and figures equal to release 1.1"
+release_1_2_82,release 1.2,ECO database (signoff_eco),,,0.050,1.492,,0,385226,"output of round 1: SIGNOFF PASS, 30 checks; figures equal to release 1.1"
+release_1_2_100,release 1.2,grade database (signoff_100),,,0.054,0.253,,0,385581,"output of grade rounds 1 and 2: SIGNOFF PASS, 30 checks; frozen 92 added, 0 removed, 44 resized, 18 moved, 0.43%"

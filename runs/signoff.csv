@@ -15,6 +15,23 @@ eldorado_bac,setup_slack_ns,2.08424
 eldorado_bac,synth_cells,25363
 eldorado_bac,timed_endpoints,18741
 eldorado_bac,wire_length_um,2.35481e+06
+eldorado_bac_100,bench_pipeline_latency_cycles,14
+eldorado_bac_100,bench_pixels_per_cycle,2
+eldorado_bac_100,cell_area_um2,385581
+eldorado_bac_100,core_area_um2,5.95658e+06
+eldorado_bac_100,die_area_um2,6.07277e+06
+eldorado_bac_100,eco_touched_pct,0.430492
+eldorado_bac_100,excepted_endpoints,1326
+eldorado_bac_100,exceptions,15
+eldorado_bac_100,hold_slack_ns,0.054252
+eldorado_bac_100,max_delays_ns,60
+eldorado_bac_100,period_ns,10
+eldorado_bac_100,pipeline_latency_spread_cycles,0
+eldorado_bac_100,power_mw,93.7097
+eldorado_bac_100,setup_slack_ns,0.252603
+eldorado_bac_100,synth_cells,25363
+eldorado_bac_100,timed_endpoints,18741
+eldorado_bac_100,wire_length_um,2.35432e+06
 eldorado_bac_eco,bench_pipeline_latency_cycles,14
 eldorado_bac_eco,bench_pixels_per_cycle,2
 eldorado_bac_eco,cell_area_um2,385226

@@ -6,37 +6,34 @@ same-color binning leaves, resamples every pixel from nine same-color
 neighbours with phase-compensating coefficients, and blends in a five-sample
 median wherever a detector sees aliasing. It is one flat sky130hd block with
 eight `sky130_sram_2kbyte_1rw1r_32x512_8` line buffers, built for a 79 MHz
-pixel clock and a 20 MHz register port, with an 82 MHz revision made by a
-timing ECO on the routed database.
+pixel clock and a 20 MHz register port, with an 82 MHz revision and a
+100 MHz speed grade, each made by timing ECO rounds on the routed database.
 
 ![routed layout](runs/eldorado_bac_routed.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit f84208b, built from a clean checkout by `make
-signoff` at commit 5d61b7f and judged by `make release` at f84208b
-(runs/release_1_1.rst):
+Release 1.2 adds a 100 MHz speed grade. It was built from a clean checkout
+by `make signoff` at commit f76e08b and judged by `make release` at
+the commit that records these figures (runs/release_1_2.rst):
 
 | revision | database | `signoff run --release` |
 |---|---|---|
-| base, 79 MHz | `build/flow/6_final.odb` | SIGNOFF PASS `eldorado_bac`, 30 checks passed, figures equal to the record |
-| 82 MHz | `build/eco/eldorado_bac_82.odb`, the output of ECO round 1 | SIGNOFF PASS `eldorado_bac_eco`, 31 checks passed, figures equal to the record |
+| base, 79 MHz | `build/flow/6_final.odb` | not run yet |
+| 82 MHz | `build/eco/eldorado_bac_82.odb`, ECO round 1 | not run yet |
+| 100 MHz | `build/eco100/eldorado_bac_100.odb`, grade rounds 1 and 2 | not run yet |
 
-Both revisions are signed off.
-
-`signoff/pending` is empty. The base is the database of release 1.0,
-rebuilt from the same stage inputs with the same figures. The 82 MHz
-revision is now the output of ECO round 1 on it, which touches 84 of the
-35,773 standard cells (0.23% against at most 4%). The commits after
-f84208b change only the run records and the documents.
+`signoff/pending` is empty. The base and the 82 MHz
+revision are those of release 1.1: the clean build gave the same final DEF
+and the same figures. The 100 MHz revision touches 154 of the 35,773
+standard cells (0.43% against at most 4%).
 
 ## Status
 
-The figures come from `make signoff` at commit 5d61b7f in the release 1.1
-build (runs/release_1_1.rst): the whole run `signoff run
-signoff/eldorado_bac.toml --record` gives SIGNOFF PASS for `eldorado_bac`
-with 29 checks, and the whole run of `signoff/eldorado_bac_eco.toml` gives
-SIGNOFF PASS for `eldorado_bac_eco` with 30 checks.
+The figures come from `make signoff` at commit f76e08b in the release 1.2
+build (runs/release_1_2.rst): the whole runs give SIGNOFF PASS for
+`eldorado_bac` with 29 checks, for `eldorado_bac_eco` with 30 and for
+`eldorado_bac_100` with 30.
 
 Closed:
 
@@ -47,35 +44,39 @@ Closed:
   at tt 136 ps), ir, grid, drc, lvs, routing, antenna, equiv, gatesim,
   crossings, bench, coverage, mutants and goals.
 - 82 MHz sign-off of ECO round 1's output (runs/eco_82.rst): +1.492 ns
-  setup at ss at 12.195 ns, +0.050 ns hold at ff, 0 slew misses, equiv, and
-  the frozen check passing on ports, logic, pins, pin order, outline, met5
-  and via4. It counts 66 cells added, 0 removed, 12 resized and 6 moved,
-  84 touched (0.23%), with no flop added or removed and the latency at 14
-  cycles.
-- ECO round 1 holds the scan controls as the `func` mode does, and keeps
-  no incremental global route open while the resizer edits: removing a
-  buffer whose two pins lie in different gcells stopped the router with
-  GRT-0703. The changed nets are routed globally after legalization.
-- Scan capture is timed by `make capture-timing`: inside each clock and
-  from `pix_clk` to `cfg_clk` a shared capture pulse is safe; from `cfg_clk`
-  to `pix_clk` 417 endpoints miss hold by up to 1.496 ns at ss, because the
-  pixel tree is 2.19 ns slower. The test program must mask them or pulse
-  one clock per capture cycle (runs/scan_capture.rst).
-- Shift-mode hold needs 115 delay cells, against 2,395 before: the shift
-  SDC gives the functional D inputs of paths between the two clocks no hold
-  check, and every scan link keeps its own (runs/frozen_outline.rst).
-- The routed repair converges in two rounds on sign-off's parasitics
-  (runs/routed_repair.rst, runs/release_1_0.rst).
-- The second bench binds a checker to every SRAM, which catches the read
-  select stuck on (mutant 101): 20 of 20 control mutants are caught. Review
-  case C-2 has its bench run (`long_interval`).
-- The project's own checks pass in `make signoff`: `tests/fourstate.sh`,
-  `tests/gate_activity.sh`, `tests/scan_shift.sh` and `make
-  check-floorplan-final` (45.7% utilization) on the final database; `make
-  check-floorplan` passes on the placed database with its tree in `make
-  ci`. Each is also shown failing on its bad input.
+  setup at ss at 12.195 ns, +0.050 ns hold at ff, 84 cells touched (0.23%).
+- 100 MHz sign-off of the grade's two rounds (runs/eco_100.rst): +0.253 ns
+  setup at ss at 10.000 ns, +0.054 ns hold at ff and +0.103 ns at tt, 0
+  slew misses, port registers within 0.365 ns of the mean, equiv, and the
+  frozen check passing with 92 cells added, 0 removed, 44 resized and 18
+  moved (0.43%), no flop added or removed, latency 14 cycles.
+- The base missed 10.000 ns by 0.399 ns on functional paths. The
+  resampler's misses came from the pixel tree's skew (capture 0.49 to
+  0.64 ns before launch), and round 1 moves that gated branch 0.36 ns later
+  with one delay cell; the lane-0 detector's branch gets one more. The
+  rest is sizing and buffering at a setup margin of 0.25 ns, and round 2
+  repairs slew on round 1's extraction.
+- The worst setup path of the base and the 82 MHz revision runs from
+  `scan_in[0]` to the SCD pin of a configuration register. It carries no
+  data in the `func` mode and meets the pixel-period bound there. The
+  100 MHz SDC bounds it, and its twin from `scan_in[1]`, to one
+  configuration period, with the reason in the constraints and the
+  specification (Timing ECO).
+- The specification describes the pixel tree's spread by branch (Clocks
+  and modes) and each revision's measured setup margins (Timing budgets).
+- Scan capture is timed by `make capture-timing` on the three databases:
+  inside each clock and from `pix_clk` to `cfg_clk` a shared capture pulse
+  is safe; from `cfg_clk` to `pix_clk` the same 417 endpoints miss hold in
+  each revision (up to 1.496 ns at ss), because the pixel tree is 2.2 ns
+  slower. The test program must mask them or pulse one clock per capture
+  cycle (runs/scan_capture.rst).
+- The own checks pass in `make signoff`: `tests/fourstate.sh`,
+  `tests/gate_activity.sh`, `make check-floorplan-final` (45.7%
+  utilization) and `tests/scan_shift.sh` on each of the three databases;
+  `make check-floorplan` passes on the placed database with its tree in
+  `make ci`. Each is also shown failing on its bad input.
 - `make handoff` builds all 16 views of each database (not committed;
-  excerpts in runs/release_1_1.rst).
+  excerpts in runs/release_1_1.rst and runs/release_1_2.rst).
 
 Open:
 
@@ -85,32 +86,38 @@ Open:
   endpoints is stated for the test program but not checked.
 - The drc check leaves density out and treats the SRAMs as black boxes, as
   does lvs.
+- The `[frozen]` table holds met5 and via4 but not the met4 power stripes,
+  since met4 also carries the signal routes that the rounds change; the
+  rounds edit no supply net, and the grid check passes (design review row
+  G-11).
+- Two `make` commands run at once in one build folder can race on the
+  content stamps (seen once: `rm: cannot remove
+  'build/flow/stamps/views.next'`), so run one at a time in a build.
 
 ## Targets and results
 
-Base figures: whole run `signoff_full`; 82 MHz figures: whole run
-`signoff_eco`; both in the release 1.1 build at commit 5d61b7f
-(runs/release_1_1.rst).
+Figures of the whole runs `signoff_full`, `signoff_eco` and `signoff_100`
+in the release 1.2 build at commit f76e08b (runs/release_1_2.rst).
 
-| target | specification | base, 79 MHz | 82 MHz revision |
-|---|---|---|---|
-| throughput | 2 pixels a cycle | 2 | 2 |
-| latency beyond two row periods | at most 17 cycles, constant | 14 in every run | 14 in every run |
-| line and branch coverage | 90% | 99.3% and 99.1% | the same bench |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | the same bench |
-| cells | about 25,400 planned, 51,000 at most | 25,363 after synthesis | the same netlist |
-| die area | 6,070,000 to 6,075,000 um2 | 6,072,773 um2 (3,896.4 x 1,558.56 um) | unchanged |
-| utilization | 46% within 1 point | 45.7% routed | 45.7% |
-| setup at ss 1.60 V 100 C | no negative slack | +2.084 ns at 12.658 ns | +1.492 ns at 12.195 ns |
-| hold, func and shift | no negative slack | +0.038 ns at ff, +0.089 ns at tt | +0.050 ns at ff, +0.087 ns at tt |
-| port registers against the mean | 0.5 ns at ss | 0.405 ns | 0.406 ns |
-| clock-pin slew at tt | 150 ps | 136 ps | 136 ps |
-| slew at ss | 0.5 ns | 0 pins over | 0 pins over |
-| power, workload at ss (estimate) | | 83.0 mW | 84.5 mW |
-| static IR drop (estimate) | 2.5% per rail | 0.68% (10.9 mV) | 0.70% (11.2 mV) |
-| routing, DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | clean (the same) |
-| ECO cells touched | at most 4% of 35,773 | | 84 (0.23%) in 1 round, frozen check |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with record in the release run) | SIGNOFF PASS, 30 checks (31 in the release run) |
+| target | specification | base, 79 MHz | 82 MHz revision | 100 MHz revision |
+|---|---|---|---|---|
+| throughput | 2 pixels a cycle | 2 | 2 | 2 |
+| latency beyond two row periods | at most 17 cycles, constant | 14 in every run | 14 in every run | 14 in every run |
+| line and branch coverage | 90% | 99.3% and 99.1% | the same bench | the same bench |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | the same bench | the same bench |
+| cells | about 25,400 planned, 51,000 at most | 25,363 after synthesis | the same netlist | the same netlist |
+| die area | 6,070,000 to 6,075,000 um2 | 6,072,773 um2 (3,896.4 x 1,558.56 um) | unchanged | unchanged |
+| utilization | 46% within 1 point | 45.7% routed | 45.7% | 45.7% |
+| setup at ss 1.60 V 100 C | no negative slack | +2.084 ns at 12.658 ns | +1.492 ns at 12.195 ns | +0.253 ns at 10.000 ns |
+| hold, func and shift | no negative slack | +0.038 ns at ff, +0.089 ns at tt | +0.050 ns at ff, +0.087 ns at tt | +0.054 ns at ff, +0.103 ns at tt |
+| port registers against the mean | 0.5 ns at ss | 0.405 ns | 0.406 ns | 0.365 ns |
+| clock-pin slew at tt | 150 ps | 136 ps | 136 ps | 136 ps |
+| slew at ss | 0.5 ns | 0 pins over | 0 pins over | 0 pins over |
+| power, workload at ss (estimate) | | 83.0 mW | 84.5 mW | 93.7 mW |
+| static IR drop (estimate) | 2.5% per rail | 0.68% (10.9 mV) | 0.70% (11.2 mV) | 0.81% (13.0 mV) |
+| routing, DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | clean (the same) | clean (the same) |
+| ECO cells touched | at most 4% of 35,773 | | 84 (0.23%) in 1 round | 154 (0.43%) in 2 rounds |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 
 Power and IR rest on the SRAMs' typical-only model, and so does every path
 through an SRAM: they are estimates.
@@ -123,9 +130,9 @@ through an SRAM: they are estimates.
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | the project's own checks: four-state, clock-gate activity, scan shift; their bad inputs in `tests/cases/` |
 | `flow/` | ORFS synthesis settings, constraints and one Tcl script per stage, the routed repair rounds and the hand-off sessions |
-| `eco/` | the 82 MHz constraint patch, the ECO round scripts and round 1's settings |
+| `eco/` | the 82 MHz and 100 MHz constraint patches, the ECO round scripts, the grade's round scripts and each round's settings, and the grade's timing report |
 | `scripts/` | run-time SRAM views, the floorplan and scan target check and the scan capture timing |
-| `signoff/` | sign-off configurations of both revisions, the locked limits and the open items (`pending`) |
+| `signoff/` | sign-off configurations of the three revisions, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
 
@@ -150,12 +157,13 @@ inputs changes (`build/flow/stamps/`).
 | `make synth`, `make floorplan`, `make place` | ORFS synthesis, then the project's stages through detailed placement |
 | `make cts`, `make route` | clock tree with shift-mode hold repair, global and detailed routing |
 | `make eco`, `make eco-2`, `make finish`, `make gds` | fill and sign-off's extraction, the two routed repair rounds, the final database and its GDS |
-| `make signoff` | every stage from a clean checkout, the whole sign-off runs of the base and the 82 MHz database with `--record`, and the own checks on the final database |
+| `make signoff` | every stage from a clean checkout, the three databases, the whole sign-off runs of the base, the 82 MHz and the 100 MHz database with `--record`, and the own checks |
 | `make signoff-base`, `make signoff-eco` | one of the two whole runs; `signoff-eco` first builds the 82 MHz constraints, the ECO rounds of `ECO_ROUNDS` (round 1 by default) and the ECO database's GDS |
-| `make release` | `signoff run --release` on both configurations, side by side, against the recorded figures |
-| `make handoff` | GDS, LEF, netlist, SPEF and Liberty per corner, SDC per mode, timing and IR reports of both databases (`make handoff-base`, `make handoff-eco` for one) |
+| `make signoff-100`, `make grade-timing` | the 100 MHz whole run (after the grade's SDC, rounds 1 and 2 of `GRADE_ROUNDS` and its GDS), and the grade's timing report of the base and the grade database (`eco/grade_timing.tcl`, into `build/eco100/timing/`) |
+| `make release` | `signoff run --release` on the three configurations, side by side, against the recorded figures |
+| `make handoff` | GDS, LEF, netlist, SPEF and Liberty per corner, SDC per mode, timing and IR reports of the three databases (`make handoff-base`, `make handoff-eco`, `make handoff-100` for one) |
 | `make check-floorplan`, `make check-floorplan-final` | utilization, outline, keep-outs, pin sides, macro orientation, scan, layers and cell rails |
-| `make capture-timing` | scan capture timing of both databases with one tester waveform, into `build/capture/` |
+| `make capture-timing` | scan capture timing of the three databases with one tester waveform, into `build/capture/` |
 | `tests/fourstate.sh`, `tests/gate_activity.sh`, `tests/scan_shift.sh` | the project's own checks |
 
 The test command is `make ci`. It runs the flow through the clock tree,
