@@ -155,5 +155,7 @@ both clocks share is timed inside each clock and from ``pix_clk`` to
 pixel-domain flops that take configuration data miss hold by up to 1.5 ns.
 Mask those flops in a shared-pulse capture, or pulse one clock per capture
 cycle. ``make capture-timing`` writes the endpoints to
-``build/capture/base.rpt`` and ``eco.rpt`` (figures of the released base,
-with sign-off's parasitics; the specification, Clocks and modes).
+``build/capture/base.rpt``, ``eco.rpt`` and ``grade_100.rpt`` (figures of
+the released base, with sign-off's parasitics; the specification, Clocks
+and modes). The three revisions have the same 417 endpoints, so one mask
+serves them all.

@@ -373,8 +373,8 @@ settings, resampler stages 4-5,
 SRAM capture 7
 ================================= ========== ============= ======== ===========
 
-The table gives the main branches; the report lists all 53 of the pixel clock. The large
-branches take 1.4 to 1.5 ns below their gate (three levels of buffers), the
+The table gives the main branches; the report lists all 53 branches of the
+pixel clock. The large branches take 1.4 to 1.5 ns below their gate (three levels of buffers), the
 small ones 0.8 to 1.1 ns (two levels). To balance them, the tree builder
 put the gates at different depths of the pixel tree and added 2 to 4 delay
 buffers (``delaybuf_*``) above the gates of the small branches. The gate
@@ -392,7 +392,11 @@ check of port registers bounds. The configuration tree spreads over
 At 100 MHz the skew works against the resampler's paths from the
 coefficient branch to the stage-2 branch (capture 0.49 to 0.64 ns earlier
 than launch), and for the detector's paths from the window (0.09 to 0.14 ns
-later); runs/eco_100.rst lists each failing path with its skew.
+later); runs/eco_100.rst lists each failing path with its skew. In the
+100 MHz revision a delay cell ahead of the resampler's stage-2 gate and
+one ahead of the lane-0 detector's stage-1 gate move those two branches
+0.36 ns and 0.24 ns later at ss (Timing ECO), and the pixel clock's mean
+arrival moves to 4.505 ns.
 
 Timing budgets
 --------------

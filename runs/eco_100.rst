@@ -40,7 +40,7 @@ path (launch to capture)                         slack, ns latencies, ns skew, n
 SCD
 ``scan_in[1]`` to                                -0.063    port, 2.324   --
 ``regs/staging_hf_threshold[5]`` SCD
-resampler ``digit_q`` to ``early_q``, 9 paths    -0.399 to 4.65-4.74,    -0.490 to
+resampler ``digit_q`` to ``early_q``, 8 paths    -0.399 to 4.65-4.74,    -0.490 to
 in both lanes                                    -0.010    4.10-4.16     -0.636
 ``linebuf/window[170]``, ``window[158]`` to      -0.333 to 4.30-4.34,    +0.089 to
 detector ``imbalance_q``, 5 paths                -0.064    4.43-4.48     +0.138
@@ -51,8 +51,9 @@ Hold at ff and tt, slew, capacitance and fanout are met at 10.000 ns.
 The scan-input paths
 --------------------
 
-The two worst paths of the first group run from a scan input to the SCD pin
-of a configuration register, the first register of chains 0 and 1. Each is
+The first and the last group each hold one path from a scan input to the
+SCD pin of a configuration register, the first register of chain 0 and of
+chain 1. Each is
 the only path from its port. In the ``func`` mode ``scan_en`` is 0, so the
 scan multiplexer of every flop selects its functional input and these
 paths carry no data; the SCD setup check in the cell's Liberty has no
@@ -73,14 +74,15 @@ to one period of its register's own clock (``set_max_delay 50.0
 -ignore_clock_latency``), with the reason in the comment above the two
 lines; no other path is given an exception, and no path that carries
 functional data. The base and the 82 MHz revision keep their constraints:
-the same paths are their worst setup paths (+2.084 and +1.492 ns at
-sign-off) and meet the pixel-period bound there.
+the path from ``scan_in[0]`` is their worst setup path (+2.084 and
++1.492 ns at sign-off) and meets the pixel-period bound there.
 
 ``make`` builds the SDC by ``eco/eldorado_bac_100_sdc.patch``. A first,
 hand-edited patch had one hunk a line short, and ``patch`` dropped the
-second exception without an error; the SDC rule now compares the lines
-that the patch adds with the lines that the file gains, and it stopped the
-build on that patch before the patch was written again by ``diff``::
+second exception without an error. The patch is now written by ``diff``,
+and the SDC rule compares the lines that the patch adds with the lines
+that the file gains. On a copy of the patch with one hunk a line short it
+stops the build::
 
   grade: the patch adds 17 lines but build/eco100/eldorado_bac_100.sdc grew by 16: a hunk's line count is wrong
 
@@ -115,8 +117,8 @@ of a gate, tried in one session on sign-off's parasitics:
 cell ahead of stage 2    latency at ss  latency at ff  WNS, ns    hold below 0.05 ns
                                                                   at ff
 ======================== ============== ============== ========== =================
-none                     2.598 ns       0.985 ns       -0.399     --
-clkbuf_4                 +0.241 ns      +0.089 ns      -0.334     --
+none                     2.598 ns       0.985 ns       -0.399     not counted
+clkbuf_4                 +0.241 ns      +0.089 ns      -0.334     not counted
 clkdlybuf4s15_1          +0.362 ns      +0.131 ns      -0.334     11 endpoints
 clkdlybuf4s25_1          +0.499 ns      +0.177 ns      -0.334     32 endpoints
 two clkdlybuf4s15_1      +0.686 ns      +0.244 ns      -0.334     70 endpoints

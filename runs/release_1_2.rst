@@ -82,3 +82,21 @@ file as the base's of release 1.1. Excerpts::
 The timing models are written one corner a session, so the fast model
 carries the fast corner's delays. The base's and the 82 MHz views are
 those of release 1.1, from databases that this build rebuilt the same.
+
+Release runs
+------------
+
+``make release`` at commit 833fa19, which holds the figures of the three
+whole runs in ``runs/signoff.csv`` and an empty ``signoff/pending``, ran
+the three configurations with ``--release`` side by side on the same build,
+at 5 jobs each::
+
+  SIGNOFF PASS eldorado_bac_100: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS eldorado_bac_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS eldorado_bac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  release: base exit 0, 82 MHz exit 0, 100 MHz exit 0
+
+The record check held each run's figures to the whole run's: 18 of 18 for
+the base, 19 of 19 for the 82 MHz revision and 19 of 19 for the 100 MHz
+revision. The frozen check passed on both ECO revisions (7 of 7 items),
+and drc took 1,581 to 1,641 s in each. The three revisions are signed off.

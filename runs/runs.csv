@@ -53,3 +53,6 @@ grade_100_trial_signoff,trial,trial round 2 (signoff_100_dev),,,0.054,0.253,,0,3
 release_1_2_base,release 1.2,6_final (signoff_full),,,0.038,2.084,,0,384307,"make signoff at f76e08b in the clean build begun at 10053a3: SIGNOFF PASS, 29 checks; final DEF and figures equal to release 1.1"
 release_1_2_82,release 1.2,ECO database (signoff_eco),,,0.050,1.492,,0,385226,"output of round 1: SIGNOFF PASS, 30 checks; figures equal to release 1.1"
 release_1_2_100,release 1.2,grade database (signoff_100),,,0.054,0.253,,0,385581,"output of grade rounds 1 and 2: SIGNOFF PASS, 30 checks; frozen 92 added, 0 removed, 44 resized, 18 moved, 0.43%"
+release_1_2_run_base,release 1.2,6_final (release_base),,,0.038,2.084,,0,384307,"signoff run --release at 833fa19: SIGNOFF PASS, 30 checks, record 18 of 18"
+release_1_2_run_82,release 1.2,ECO database (release_eco),,,0.050,1.492,,0,385226,"signoff run --release at 833fa19: SIGNOFF PASS, 31 checks, record 19 of 19"
+release_1_2_run_100,release 1.2,grade database (release_100),,,0.054,0.253,,0,385581,"signoff run --release at 833fa19: SIGNOFF PASS, 31 checks, record 19 of 19"

@@ -52,3 +52,19 @@ on the same trees as the functional mode, whose hold sign-off judges.
 
 Not run: a capture simulation of the netlist, and a check that an ATPG
 pattern set masks these endpoints; the block ships without patterns.
+
+100 MHz revision
+----------------
+
+``make capture-timing`` on the 100 MHz database with round 2's own
+extraction (release 1.2 build, ``build/capture/grade_100.rpt``)::
+
+  latency pix_clk slow registers 3417 min 3.735 mean 4.504 max 5.568 ns
+  paths pix_clk to pix_clk fast setup 18.463 ns at linebuf/g_macro[6].captured[1]$_DFF_P_/D hold 0.054 ns at g_lane[0].detector/gate[5].stage_gate/gate_cell/GATE hold_misses 0
+  paths cfg_clk to pix_clk slow setup 16.476 ns at linebuf/g_macro[0].captured[0]$_DFF_P_/SCD hold -1.493 ns at regs/clear_request_synchronizer/first_stage$_DFF_PN0_/D hold_misses 417
+
+The clock delay cells of round 1 move the pixel tree's mean 0.037 ns later
+at ss. Capture inside each clock and from ``pix_clk`` to ``cfg_clk`` stays
+safe, and the 417 endpoints from ``cfg_clk`` to ``pix_clk`` are the same
+endpoints as in the base at both corners, so one mask serves the three
+revisions.

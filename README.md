@@ -15,18 +15,19 @@ pixel clock and a 20 MHz register port, with an 82 MHz revision and a
 
 Release 1.2 adds a 100 MHz speed grade. It was built from a clean checkout
 by `make signoff` at commit f76e08b and judged by `make release` at
-the commit that records these figures (runs/release_1_2.rst):
+commit 833fa19 (runs/release_1_2.rst):
 
 | revision | database | `signoff run --release` |
 |---|---|---|
-| base, 79 MHz | `build/flow/6_final.odb` | not run yet |
-| 82 MHz | `build/eco/eldorado_bac_82.odb`, ECO round 1 | not run yet |
-| 100 MHz | `build/eco100/eldorado_bac_100.odb`, grade rounds 1 and 2 | not run yet |
+| base, 79 MHz | `build/flow/6_final.odb` | SIGNOFF PASS `eldorado_bac`, 30 checks passed, figures equal to the record |
+| 82 MHz | `build/eco/eldorado_bac_82.odb`, ECO round 1 | SIGNOFF PASS `eldorado_bac_eco`, 31 checks passed, figures equal to the record |
+| 100 MHz | `build/eco100/eldorado_bac_100.odb`, grade rounds 1 and 2 | SIGNOFF PASS `eldorado_bac_100`, 31 checks passed, figures equal to the record |
 
-`signoff/pending` is empty. The base and the 82 MHz
+The three revisions are signed off. `signoff/pending` is empty. The base and the 82 MHz
 revision are those of release 1.1: the clean build gave the same final DEF
 and the same figures. The 100 MHz revision touches 154 of the 35,773
-standard cells (0.43% against at most 4%).
+standard cells (0.43% against at most 4%). The commits after 833fa19
+change only the run records and the documents.
 
 ## Status
 
@@ -117,7 +118,7 @@ in the release 1.2 build at commit f76e08b (runs/release_1_2.rst).
 | static IR drop (estimate) | 2.5% per rail | 0.68% (10.9 mV) | 0.70% (11.2 mV) | 0.81% (13.0 mV) |
 | routing, DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | clean (the same) | clean (the same) |
 | ECO cells touched | at most 4% of 35,773 | | 84 (0.23%) in 1 round | 154 (0.43%) in 2 rounds |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with record in the release run) | SIGNOFF PASS, 30 checks (31 in the release run) | SIGNOFF PASS, 30 checks (31 in the release run) |
 
 Power and IR rest on the SRAMs' typical-only model, and so does every path
 through an SRAM: they are estimates.
