@@ -169,7 +169,7 @@ inputs changes (`build/flow/stamps/`).
 
 The test command is `make ci`. It runs the flow through the clock tree,
 since the floorplan check reads the placed database with its tree; on
-commit f84208b `.ci/run` passed in 20 minutes from a clean clone with an
-empty HOME, on 15 cores beside the two release runs. `make signoff` writes
+commit 904cc3a `.ci/run` passed in 19 minutes from a clean clone with an
+empty HOME, on 15 cores with nothing else running. `make signoff` writes
 `runs/signoff.csv`, the figures that the `record` check of a release run
-holds both databases to.
+holds the three databases to.
