@@ -145,6 +145,7 @@ early: $(BUILD)/3_3_detail_place.odb
 include flow/backend.mk
 include flow/handoff.mk
 include flow/grade_100.mk
+include flow/compact.mk
 
 # Continuous integration: RTL checks, the flow through the clock tree,
 # the early sign-off run and the project's own checks

@@ -174,3 +174,54 @@ G-12  The count of 35,773 cites release 1.0 while  low      The base of releases
 G-13  The mean latency reads 4.467 ns in one place low      Each figure names the script that made it.   none needed
       and 4.466 ns in another.
 ===== ============================================ ======== ============================================ ====================
+
+Review of the compact derivative
+--------------------------------
+
+The plan of the compact derivative (Compact derivative in the
+specification, in its first form with a die of 3,277.6 x 1,311.04 um) was
+read against the requirements before the derivative's first placement.
+The reviewer worked cases from the SRAM's LEF and the specification's
+figures; where a row marks a figure as assumed, it was not measured.
+
+===== ============================================ ======== ============================================ ====================
+id    failing case                                 severity fix                                          covered by
+===== ============================================ ======== ============================================ ====================
+D-1   The requirements fix 46% and the outline at  low      No change. The derivative is a fourth        the derivative's own
+      RTL freeze; the derivative changes both,              revision beside the three, with its own      lock check and
+      and has no 82 MHz revision of its own.                locked limits file; the released revisions   ``die_area_um2``
+                                                            stay as they are.                            goal
+D-2   Taps scale with the row length outside the   high     Measured: the derivative's floorplan holds   ``make
+      macros (about 29,000 um2 less), and fewer             31,041 um2 of taps against 60,983. The       compact-check-floorplan``
+      shift-hold cells may follow, which leaves             outline was cut from 474 to 472 rows         and its final form
+      about 63.8% at 474 rows.                              (3,264.0 x 1,305.6 um), 64.87% expected.
+D-3   Matching the means cannot clear capture      high     The tree stage repairs hold in the capture   ``make
+      hold in both directions: OCV between two              mode at both corners with a 0.1 ns margin,   capture-timing`` on
+      unshared roots (about 0.45 ns at ss), the             and the final database is checked by         the derivative
+      0.2 ns tolerance and each tree's spread               ``make capture-timing``.
+      leave up to 1.3 to 1.7 ns exposed.
+D-4   The base's 2,395 shift-hold cells follow     medium   Text corrected; no saving is counted on.     ``4_2_shift_hold``
+      the pixel tree's spread, not the offset                                                            log
+      between the trees.
+D-5   The root delay moves the register port's     medium   The integration notes give the insertion     sign-off's clocks
+      registers about 2 ns later against the pin;           delay at the pin; port registers stay        check (port
+      a 0.8 ns window does not keep port registers          under sign-off's 0.5 ns rule, with the       registers)
+      within 0.5 ns of the mean.                            flow's port skew repair in the tree stage.
+D-6   SRAM clock pins in an undirected 0.8 ns      medium   ``scripts/clock_spread.tcl`` gives each      ``make
+      window can put a capture register before its          ``clk1`` against its capture registers; the  compact-clock-spread``,
+      ``clk1`` and shorten the half-period path.            whole run times the path.                    sign-off's slack
+D-7   The routing budget counted met1 in the       medium   Text corrected (534 met3 tracks in the       global-route
+      channel and left out the column: about 480            channel; about 675 met2 and 300 met4 across  congestion map in
+      nets cross it at the macro rows.                      the column); both cuts are read in the       runs/compact.rst
+                                                            congestion map.
+D-8   The edge strips are 42.58 and 43.56 um, not  low      Text corrected (42.6 and 45.0 um at 472      ``make
+      40 um.                                                rows); the check allows 40 to 50 um.         compact-check-floorplan``
+D-9   With the logic in the middle, a strap drops  low      Estimate corrected (about 27 mV with all     sign-off's ir check
+      ``I x R / 4`` for a load at its centre.               logic current on four straps); under the
+                                                            40 mV limit.
+D-10  Full-cycle paths grow to about 3.4 mm from   low      No change; the placed timing at ss names     ``3_1_global_place``
+      the input registers to slot 3's write pins.           the worst paths.                             timing report
+===== ============================================ ======== ============================================ ====================
+
+The reviewer found the macro and pin fit, the IR arithmetic and the
+full-cycle budgets sound (rows 8 to 10 of its report).

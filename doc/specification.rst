@@ -602,3 +602,228 @@ straps per net at a 100 um pitch the mean strap carries 2.93 mA and drops
 10.2 mV. The most loaded strap crosses a macro row and carries about 4.4 mA,
 which gives 15.3 mV (0.96%). The met4 stripes and met1 rails add under 0.1 mV at five times
 the mean logic density.
+
+Compact derivative
+------------------
+
+The compact derivative, level ``eldorado_bac_compact``, is the same block in
+a smaller outline. It keeps the RTL, the base's synthesized netlist
+(``1_synth.v``, not a new synthesis), the SDC of each mode and every target
+of this document except the outline and the utilization, and is laid out
+anew at 65%. Its build folder is ``build/compact``; its stage scripts are
+those of the base where the outline does not enter, run on that folder by
+``flow/compact/stage.tcl``, and its own where it does
+(``flow/compact/``). Its sign-off configuration is
+``signoff/eldorado_bac_compact.toml``, which includes the locked
+``signoff/eldorado_bac_compact.limits.toml`` (die area 4,220,000 to
+4,350,000 um2).
+
+Outline
+~~~~~~~
+
+The routed base holds 2,731,264 um2 of standard cells, taps and macros:
+2,276,308 um2 of SRAMs, 60,983 um2 of taps and 393,973 um2 of other cells.
+Taps follow the row length outside the macros, which the smaller core
+halves: the derivative's floorplan holds 31,041 um2 of them. With the base's
+other cells the derivative is expected to hold 2,701,322 um2, which at 65%
+needs a core of 4,156,000 um2. With the base's core margins (10.12 um at
+the sides, 10.88 um at the top and bottom), a 2.5:1 die and a whole number
+of rows:
+
+============================== ==========================================
+item                           value
+============================== ==========================================
+die                            3,264.0 x 1,305.6 um (2.500 to 1)
+die area                       4,261,478 um2
+core                           3,243.46 x 1,283.84 um (472 rows)
+core area                      4,164,084 um2
+expected utilization           64.87%; one point is 41,600 um2, so the
+                               derivative's cells other than taps may
+                               take 388,000 to 471,000 um2
+============================== ==========================================
+
+Macro rows, channel and logic column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core's height holds two macro rows and a channel: 1,283.84 um less two
+macros (833.08 um) less two edge strips of 40 um or a little more leaves a
+channel of 363 um. Its width, 3,243.46 um, holds four macros a row (2,732.4
+um) with 511 um to spare. In the base the spare width lies east of the rows, and the
+logic that reads the westmost macros stands about 2 mm from them. The
+derivative puts it in the middle instead: each row is two pairs of macros,
+40 um from the west and east core edges and 60 um apart within a pair, with
+a logic column of 310.5 um between the pairs. The logic then fills a
+cross, the channel (363 x 3,163 um) and the column (310.5 um by the core's
+height), and no macro's read data pin is more than 1.63 mm (Manhattan)
+from the column's middle, against about 2 mm in the base.
+
+============ ======= ============ =================== ======================
+row          orient  slots, west  x of the west edges y of the lower edge
+                     to east
+============ ======= ============ =================== ======================
+south (left  ``R0``  0, 1 | 2, 3  50.14, 793.50 |     53.46 (top 470.00,
+half)                             1,787.10, 2,530.46  0.8 um above 68 x 6.9)
+north (right ``MX``  0, 1 | 2, 3  the same            833.16 (top 1,249.70,
+half)                                                 0.8 um above 181 x 6.9)
+============ ======= ============ =================== ======================
+
+The orientations are the base's, so each macro's read port (``dout1``,
+``clk1``, ``addr1[1:0]``) faces the channel and its read-capture registers
+stand on the channel edge at the port, as in the base: the SRAM read path,
+which has half a period (5.4 ns, an estimate), stays as short as there. The
+write port's data, mask and low address face the edge strips, 42.6 and
+45.0 um wide (40 um in the base); the rest of each write port lies on the macro's west side,
+which for slots 0 faces the west strip, for slots 1 and 3 the 60 um gap
+and for slots 2 the logic column. ``csb1`` and ``addr1[6:2]`` lie on each
+macro's east side, which for slots 1 faces the column. A net between the
+channel or column and an edge strip is fed through the nearest gap as in
+the base (``flow/gaps.tcl``); the column's own cells reach the strips
+directly.
+
+Soft blockages cover the four 60 um gaps within the pairs, as in the base.
+The column is open to logic. Each SRAM input that logic drives has a buffer
+beside its pin and each SRAM clock pin its clock gate, as in the base.
+
+The channel carries the read data of the two outer pairs to the column, 96
+nets from each side (two macros a row, 24 bits each, bits 31:24 being
+constant), and the read and write addresses, selects and the write data
+from the input registers outwards: about 200 nets at the mouth of the
+column, against 534 met3 tracks in 363 um, which met1 adds to only between
+placed rows. Across the column, at the macro rows, about 480 nets (the
+staging-to-active copies and the side pins of slots 1 and 2) meet 675 met2
+tracks and about 300 met4 tracks between the stripes. Both cuts are read
+in the global-route congestion map before detailed routing. ``addr1[8:7]``
+lies on each macro's far edge, so those nets take the strip feeds.
+
+Pins
+~~~~
+
+The pins stay on the base's edges. The 29 pixel input ports, ``pix_clk``
+and ``pix_rst_n`` are on the west edge and the 27 pixel output ports on the
+east edge, centred on the channel at six met3 tracks (4.08 um), as in the
+base. The 63 ports of the register port, ``cfg_clk``, ``cfg_rst_n`` and the
+scan ports are on the south edge at ten met2 tracks (4.6 um, 285.2 um in
+all), centred on the logic column, where the register block stands.
+
+Power grid
+~~~~~~~~~~
+
+The base's grid and rules: met4 stripes of 1.6 um at a 54.4 um pitch, met5
+straps of 4.0 um at a 100 um pitch across the die, each SRAM's ring joined
+from met5, rails cut at the macros, supply pins on the met5 strap ends on
+the west and east edges. The derivative's die is 3,264.0 um wide, so a strap
+has 23.3 ohm, and with the base's strap offset 13 straps of each net cross
+the core. At the base's 44 mA the mean strap carries 3.4 mA and, fed from
+both ends with the current spread evenly, drops ``I x R / 8`` = 9.9 mV. The
+logic now sits in the middle of the die, where a strap's drop is ``I x R /
+4`` for a load at its centre: the 19 mA of logic on the four straps over
+the channel alone would give about 27 mV, under the 40 mV limit, and
+sign-off's drop map gives the real figure. The derivative's
+``power.sources`` are the strap ends: VDD at y = 85.88 + 100k um and VSS at
+y = 35.88 + 100k um, at x = 4.0 and 3,260.0 um.
+
+Clock trees
+~~~~~~~~~~~
+
+The targets of the derivative's trees, measured by ``scripts/clock_spread.tcl``
+on sign-off's parasitics at ss:
+
+- The pixel clock reaches every register clock pin and every SRAM clock pin
+  within 0.8 ns of each other (0.8 ns from its earliest to its latest sink).
+- The configuration clock's mean arrival at its registers equals the pixel
+  clock's mean within 0.2 ns, so that ``make capture-timing`` on the
+  derivative shows no hold miss in either direction with both clocks on one
+  tester waveform, and the test program masks no endpoint.
+
+The base's spread (1.84 ns at ss, Spread of the pixel tree) comes from
+delay buffers that the tree builder stacks above the gates of the small
+gated branches to match the large ones, which overshoots by about 1.1 ns;
+below their gates the branches differ by only 0.3 to 0.7 ns. The
+derivative's pixel tree is built in this order:
+
+1. The SRAM port clock gates stand beside the macros' clock pins, as in the
+   base; every other gate stands where the placer put it, among its
+   registers.
+2. The tree is built with no delay buffers (``-delay_buffer_derate 0``)
+   and with the levels of the gated branches balanced
+   (``-balance_levels``): a branch's depth, not padding above its gate,
+   sets its latency.
+3. ``scripts/clock_spread.tcl`` reads each sink's arrival by branch. A
+   branch that still ends early or late is balanced by moving its gate
+   along the tree (nearer to or farther from the root buffer that drives
+   it) or by building it one level deeper or shallower, and the tree is
+   built again; no delay cell goes above a gate.
+
+The configuration tree is built by the same command. Its latency is then
+brought to the pixel clock's mean by a chain of clock delay cells
+(``clkdlybuf4s``) at its root, after the ``cfg_clk`` input buffer, sized
+from the two trees' mean arrivals at ss on placement parasitics. The
+padding is at the root of a clock of about 1,000 registers and not above a
+gate, so it moves the whole configuration domain together.
+
+Matched trees change the crossings in capture as follows. A
+configuration-to-pixel capture path holds when the configuration clock
+reaches its launch flop no later than the pixel clock its capture flop, less
+the path's own delay; a pixel-to-configuration path holds in the other
+direction. With both means equal and the pixel tree spread over 0.8 ns,
+the paths from late pixel registers into configuration registers and from
+configuration registers into early pixel registers may miss by up to about
+0.4 ns less their own delay. The flow therefore repairs hold in the capture
+mode (``flow/eldorado_bac_capture.sdc``) with a 0.1 ns margin after the
+tree's functional and shift repairs, and ``make capture-timing`` checks the
+final database on sign-off's parasitics. The functional crossings have no
+hold check, and each cell added on one costs part of its 12.658 ns bound,
+which the whole run times.
+
+The functional budget is unchanged by the added latency:
+
+- Every functional crossing is bounded by ``set_max_delay 12.658
+  -ignore_clock_latency``, which times the data path alone, so the clock
+  latency of either side does not enter it.
+- The register port's input and output budgets count from the
+  configuration clock's mean arrival (``at_mean_arrival cfg_clk`` in the
+  SDC), so the delay at the root moves the launch and capture of the
+  budget together with the registers: the 29.6 ns budget stands.
+- ``cfg_clk`` is the only clock whose pin the added cells delay; the pixel
+  clock and its ports are untouched.
+
+In ``shift`` both clocks share one 25 MHz waveform and the chains pass
+between the domains through lockup latches, about twice a chain. The
+base's 2,395 shift-mode hold cells follow the pixel tree's spread between
+neighbouring flops of a chain, not the offset between the trees, so the
+plan counts on no saving there.
+
+The configuration clock's delay at the root moves the register port's
+registers about 2 ns later against the ``cfg_clk`` pin. The budgets count
+from the mean, so they stand, but the integration notes give the
+configuration clock's insertion delay at the pin for the sequencer that
+drives the port. Port registers of either clock must lie within 0.5 ns of
+their clock's mean, which sign-off's check of port registers holds, so the
+tree's 0.8 ns window does not by itself meet that rule: the flow's port
+skew repair (``repair_port_skew``) stays in the tree stage.
+
+The SRAM read path launches at the macro's ``clk1`` and is captured by its
+read-capture registers half a period later. ``scripts/clock_spread.tcl``
+gives each macro's ``clk1`` arrival against its capture registers', since a
+capture register clocked before its macro shortens the 5.4 ns estimate by
+that much.
+
+Placement, scan and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's scripts place the cells (timing-driven at a target density of
+0.5, port buffers, read-capture registers pulled to their ports), stitch
+the eight chains by location on the derivative's placement, repair shift
+hold, route with the macros closed to signals and the gap feeds, and run the
+two routed repair rounds and the fill. The derivative runs at 6 threads of
+its own, pinned in ``flow/compact.mk``. The floorplan is judged at placement
+and global route (congestion map, layout picture, placed timing at ss with
+scan flops, clock gates, OCV and uncertainty in) before detailed routing;
+the decisions and figures are in runs/compact.rst.
+
+The project's own checks on the derivative are those of the base with its
+targets: ``scripts/check_floorplan.tcl`` with ``CHECK_PLAN=compact``
+(utilization 65% within a point, 2.5:1, the macro rows, pairs and
+orientations above, keep-outs over the four gaps, pin sides, scan, layers,
+rails), the scan shift simulation through every chain, and ``make
+capture-timing``.

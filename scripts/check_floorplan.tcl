@@ -23,12 +23,22 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# The base's plan, or the compact derivative's (CHECK_PLAN=compact): 65%,
+# and each macro row as two pairs with the logic column between them
+set plan [expr {[info exists ::env(CHECK_PLAN)] ? $::env(CHECK_PLAN) : "base"}]
+if {$plan ni {base compact}} {
+  puts "check_floorplan: unknown plan $plan"
+  exit 2
+}
+puts "check_floorplan: $plan plan on $::env(CHECK_DB)"
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
-# Utilization: cells, taps and macros over the core, within 1 point of 46%
-set target 46.0
+# Utilization: cells, taps and macros over the core, within 1 point of
+# 46%, or of 65% in the derivative
+set target [expr {$plan eq "compact" ? 65.0 : 46.0}]
 set tolerance 1.0
 set used 0.0
 foreach inst [$block getInsts] {
@@ -40,7 +50,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / $core_area}]
 result utilization [expr {abs($utilization - $target) <= $tolerance}] \
   [format "%.1f%% of the core (target %.0f%% within %.1f points)" $utilization $target $tolerance]
-# Give the die of 2.5 to 1, with the same core margins, that makes 46%
+# Give the die of 2.5 to 1, with the same core margins, that makes the target
 set core_needed [expr {$used / ($target / 100.0)}]
 set margin_x [microns [expr {([$die dx] - [$core dx]) / 2}]]
 set margin_y [microns [expr {([$die dy] - [$core dy]) / 2}]]
@@ -83,9 +93,21 @@ foreach {row orientation} {south R0 north MX} {
     if {$edge < 40.0 || $edge > 50.0} {
       lappend problems [format "%s is %.2f um from the %s core edge" [$inst getName] $edge $row]
     }
+    # In the derivative slots 0 and 3 stand 40 um from the west and east
+    # core edges, and slot 2 leaves the logic column west of it
     set gap [microns [expr {[$box xMin] - $west}]]
-    if {$gap < [expr {$slot ? 60.0 : 40.0}] || $gap > [expr {$slot ? 61.0 : 41.0}]} {
+    if {$plan eq "compact" && $slot == 2} {
+      if {$gap < 250.0} {
+        lappend problems [format "%s leaves a logic column of %.2f um" [$inst getName] $gap]
+      }
+    } elseif {$gap < [expr {$slot ? 60.0 : 40.0}] || $gap > [expr {$slot ? 61.0 : 41.0}]} {
       lappend problems [format "%s stands %.2f um east of its western neighbour" [$inst getName] $gap]
+    }
+    if {$plan eq "compact" && $slot == 3} {
+      set east [microns [expr {[$core xMax] - [$box xMax]}]]
+      if {$east < 40.0 || $east > 41.0} {
+        lappend problems [format "%s is %.2f um from the east core edge" [$inst getName] $east]
+      }
     }
     set west [$box xMax]
   }
@@ -98,6 +120,7 @@ set covered 0
 foreach row {south north} {
   set placed [lsort -integer -index 0 [dict get $rows $row]]
   for {set slot 0} {$slot + 1 < [llength $placed]} {incr slot} {
+    if {$plan eq "compact" && $slot == 1} continue
     incr gaps
     set west [[lindex $placed $slot 1] getBBox]
     set east [[lindex $placed [expr {$slot + 1}] 1] getBBox]
@@ -111,7 +134,7 @@ foreach row {south north} {
     }
   }
 }
-result keepouts [expr {$gaps == 6 && $covered == $gaps}] "$covered of $gaps gaps between macros under a soft blockage"
+result keepouts [expr {$gaps == ($plan eq "compact" ? 4 : 6) && $covered == $gaps}] "$covered of $gaps gaps between macros under a soft blockage"
 
 # Pin sides
 set problems {}
