@@ -23,8 +23,8 @@ all: place
 # so it reruns on a change of content and never on a date alone.
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(filter-out FORCE,$^) >$@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@F) changed"; fi
+	@next=$@.next.$$$$; sha256sum $(filter-out FORCE,$^) >$$next; \
+	  if cmp -s $$next $@; then rm $$next; else mv $$next $@; echo "stamp: $(@F) changed"; fi
 endef
 
 # Time a stage and keep its log
@@ -164,18 +164,20 @@ own-checks: $(BUILD)/3_3_detail_place.odb
 	tests/scan_shift.sh $(BUILD)/3_3_detail_place.odb
 
 # Every stage from a clean checkout, then side by side the whole sign-off
-# runs of the base, of the 82 MHz database and of the 100 MHz database,
-# which record their figures in runs/signoff.csv, and the project's own
-# checks on the final database, the scan shift through every chain of all
-# three databases and their scan capture timing.
+# runs of the base, of the 82 MHz database, of the 100 MHz database and of
+# the compact derivative, which record their figures in runs/signoff.csv,
+# and the project's own checks on the final databases: the floorplan
+# targets, the scan shift through every chain, the scan capture timing and
+# the derivative's tree targets.
 # The databases are built first, one stage at a time, and then each run
-# takes SIGNOFF_JOBS of the 15 cores, so that three runs fill them.
+# takes SIGNOFF_JOBS of the 15 cores, so that four runs fill them.
 # -k lets each go on when another fails.
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-base own-final release
 signoff:
 	$(MAKE) --no-print-directory $(BUILD)/6_final.gds $(ECO)/eldorado_bac_82.gds $(GRADE)/eldorado_bac_100.gds
-	$(MAKE) --no-print-directory -k -j 4 signoff-base signoff-eco signoff-100 own-final
+	$(MAKE) --no-print-directory $(COMPACT)/6_final.gds
+	$(MAKE) --no-print-directory -k -j 5 signoff-base signoff-eco signoff-100 compact-signoff own-final
 
 signoff-base: $(BUILD)/6_final.gds
 	signoff run signoff/eldorado_bac.toml --record --out build/signoff_full -j $(SIGNOFF_JOBS)
@@ -188,6 +190,7 @@ own-final: $(BUILD)/6_final.odb $(ECO_DB) $(GRADE_DB) $(ECO)/base_signoff/parasi
 	tests/scan_shift.sh $(ECO_DB)
 	tests/scan_shift.sh $(GRADE_DB)
 	$(MAKE) --no-print-directory capture-timing
+	$(MAKE) --no-print-directory compact-own-final
 
 # Scan capture timing with both clocks on one tester waveform: the base
 # on sign-off's parasitics, the 82 MHz and 100 MHz databases on their last
@@ -202,13 +205,16 @@ capture-timing: $(BUILD)/6_final.odb $(ECO)/base_signoff/parasitics/ss_100C_1v60
 	CAPTURE_DB=$(GRADE_DB) CAPTURE_PARASITICS=$(GRADE_LAST:.odb=_parasitics) CAPTURE_REPORT=build/capture/grade_100.rpt \
 	  $(OPENROAD) scripts/capture_timing.tcl
 
-# Release runs of the three revisions, side by side, once runs/signoff.csv
+# Release runs of the four revisions, side by side, once runs/signoff.csv
 # holds the figures that make signoff recorded: every check with the
 # release bars, nothing open, and the figures held to the record
-release: $(BUILD)/6_final.gds $(ECO)/eldorado_bac_82.gds $(ECO)/eldorado_bac_82.sdc $(GRADE)/eldorado_bac_100.gds $(GRADE)/eldorado_bac_100.sdc
+release: $(BUILD)/6_final.gds $(ECO)/eldorado_bac_82.gds $(ECO)/eldorado_bac_82.sdc $(GRADE)/eldorado_bac_100.gds \
+  $(GRADE)/eldorado_bac_100.sdc $(COMPACT)/6_final.gds
 	signoff run signoff/eldorado_bac.toml --release --out build/release_base -j $(SIGNOFF_JOBS) & base=$$!; \
 	  signoff run signoff/eldorado_bac_eco.toml --release --out build/release_eco -j $(SIGNOFF_JOBS) & eco=$$!; \
 	  signoff run signoff/eldorado_bac_100.toml --release --out build/release_100 -j $(SIGNOFF_JOBS) & grade=$$!; \
-	  base_code=0; wait $$base || base_code=$$?; eco_code=0; wait $$eco || eco_code=$$?; grade_code=0; wait $$grade || grade_code=$$?; \
-	  echo "release: base exit $$base_code, 82 MHz exit $$eco_code, 100 MHz exit $$grade_code"; \
-	  test $$base_code -eq 0 -a $$eco_code -eq 0 -a $$grade_code -eq 0
+	  signoff run signoff/eldorado_bac_compact.toml --release --out build/release_compact -j $(SIGNOFF_JOBS) & compact=$$!; \
+	  base_code=0; wait $$base || base_code=$$?; eco_code=0; wait $$eco || eco_code=$$?; \
+	  grade_code=0; wait $$grade || grade_code=$$?; compact_code=0; wait $$compact || compact_code=$$?; \
+	  echo "release: base exit $$base_code, 82 MHz exit $$eco_code, 100 MHz exit $$grade_code, compact exit $$compact_code"; \
+	  test $$base_code -eq 0 -a $$eco_code -eq 0 -a $$grade_code -eq 0 -a $$compact_code -eq 0

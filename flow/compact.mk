@@ -24,8 +24,8 @@ endef
 
 define compact_stamp
 	@mkdir -p $(COMPACT_STAMPS)
-	@sha256sum $(filter-out FORCE,$^) >$@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: compact $(@F) changed"; fi
+	@next=$@.next.$$$$; sha256sum $(filter-out FORCE,$^) >$$next; \
+	  if cmp -s $$next $@; then rm $$next; else mv $$next $@; echo "stamp: compact $(@F) changed"; fi
 endef
 
 # The base's netlist and SRAM views
@@ -87,7 +87,7 @@ compact-picture: $(COMPACT)/3_3_detail_place.odb
 	$(call compact_stage,picture,flow/picture.tcl)
 
 # Clock trees, shift hold and scan capture hold
-$(COMPACT_STAMPS)/cts: $(COMPACT_STAMPS)/detail_place flow/compact/cts.tcl $(BACKEND_TCL) FORCE
+$(COMPACT_STAMPS)/cts: $(COMPACT_STAMPS)/detail_place flow/compact/cts.tcl flow/compact/balance.tcl $(BACKEND_TCL) FORCE
 	$(compact_stamp)
 $(COMPACT)/4_1_cts.odb: $(COMPACT_STAMPS)/cts | $(COMPACT)/3_3_detail_place.odb
 	$(call compact_stage,4_1_cts,flow/compact/cts.tcl)
@@ -100,7 +100,12 @@ $(COMPACT)/4_2_shift_hold.odb: $(COMPACT_STAMPS)/shift_hold | $(COMPACT)/4_1_cts
 $(COMPACT_STAMPS)/capture_hold: $(COMPACT_STAMPS)/shift_hold flow/compact/capture_hold.tcl flow/eldorado_bac_capture.sdc FORCE
 	$(compact_stamp)
 $(COMPACT)/4_3_capture_hold.odb: $(COMPACT_STAMPS)/capture_hold | $(COMPACT)/4_2_shift_hold.odb
-	$(call compact_stage,4_3_capture_hold,flow/compact/capture_hold.tcl)
+	@mkdir -p $(COMPACT_LOGS)
+	@echo "compact 4_3_capture_hold: started"
+	@start=$$(date +%s); \
+	  $(COMPACT_OPENROAD) flow/compact/capture_hold.tcl >$(COMPACT_LOGS)/4_3_capture_hold.log 2>&1 \
+	    || { echo "compact 4_3_capture_hold: failed, see $(COMPACT_LOGS)/4_3_capture_hold.log"; tail -5 $(COMPACT_LOGS)/4_3_capture_hold.log; exit 1; }; \
+	  echo "4_3_capture_hold $$(( $$(date +%s) - start )) s" | tee -a $(COMPACT_LOGS)/times.txt
 
 compact-cts: $(COMPACT)/4_3_capture_hold.odb
 
@@ -228,3 +233,27 @@ compact-own-final: $(COMPACT)/6_final.odb
 	tests/scan_shift.sh $(COMPACT)/6_final.odb
 	$(MAKE) --no-print-directory compact-clock-spread
 	$(MAKE) --no-print-directory compact-capture-timing
+
+# Hand-off views of the derivative
+$(eval $(call handoff_views,eldorado_bac_compact,$(COMPACT)/6_final.odb,$(COMPACT)/6_final.gds,flow/eldorado_bac.sdc,flow/eldorado_bac_shift.sdc,handoff-compact))
+handoff: handoff-compact
+
+# Timing of the derivative at the ECO revisions' periods, a report only:
+# the base's SDC at 12.195 and 10.000 ns with nothing else changed, and the
+# 100 MHz grade's SDC, on sign-off's parasitics of the final database
+$(COMPACT)/timing/period_%.sdc: $(ECO_BASE_SDC)
+	@mkdir -p $(@D)
+	sed 's/12\.658/$*/g' $< >$@
+
+compact-grade-timing: $(COMPACT)/6_final.odb $(COMPACT)/timing/period_12.195.sdc $(COMPACT)/timing/period_10.000.sdc \
+  $(GRADE)/eldorado_bac_100.sdc
+	@test -f $(COMPACT)/signoff_parasitics_final/parasitics/ss_100C_1v60.spef || \
+	  { echo "compact-grade-timing: run make compact-clock-spread first for sign-off's parasitics"; exit 1; }
+	for sdc in period_12.195 period_10.000; do \
+	  GRADE_DB=$(COMPACT)/6_final.odb GRADE_SDC=$(COMPACT)/timing/$$sdc.sdc GRADE_PARASITICS=$(COMPACT)/signoff_parasitics_final/parasitics \
+	    GRADE_REPORT=$(COMPACT)/timing/$$sdc.rpt $(OPENROAD) eco/grade_timing.tcl >$(COMPACT)/timing/$$sdc.log 2>&1 \
+	    || { echo "compact: timing at $$sdc failed, see $(COMPACT)/timing/$$sdc.log"; exit 1; }; done
+	GRADE_DB=$(COMPACT)/6_final.odb GRADE_SDC=$(GRADE)/eldorado_bac_100.sdc GRADE_PARASITICS=$(COMPACT)/signoff_parasitics_final/parasitics \
+	  GRADE_REPORT=$(COMPACT)/timing/grade_100.rpt $(OPENROAD) eco/grade_timing.tcl >$(COMPACT)/timing/grade_100.log 2>&1 \
+	  || { echo "compact: timing with the 100 MHz SDC failed, see $(COMPACT)/timing/grade_100.log"; exit 1; }
+	@grep -H "^setup slow\|^hold\|^electrical" $(COMPACT)/timing/*.rpt

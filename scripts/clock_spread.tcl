@@ -11,9 +11,11 @@ fconfigure stdout -buffering line
 set spread_limit 0.8
 set mean_limit 0.2
 
-# Read the database at the slow corner alone, with sign-off's parasitics
+# Read the database at the slow corner alone, with sign-off's parasitics,
+# or with placement estimates where SPREAD_PARASITICS is "placement"
+set estimated [expr {$::env(SPREAD_PARASITICS) eq "placement"}]
 set spef $::env(SPREAD_PARASITICS)/ss_100C_1v60.spef
-foreach path [list $::env(SPREAD_DB) $spef] {
+foreach path [expr {$estimated ? [list $::env(SPREAD_DB)] : [list $::env(SPREAD_DB) $spef]}] {
   if {![file exists $path]} {
     puts "spread: $path is missing"
     exit 1
@@ -26,7 +28,12 @@ read_db $::env(SPREAD_DB)
 set ::clock_tree_built 1
 read_sdc flow/eldorado_bac.sdc
 set_wire_models
-read_spef -corner slow $spef
+if {$estimated} {
+  estimate_parasitics -placement
+  set spef "placement estimates"
+} else {
+  read_spef -corner slow $spef
+}
 set report [open $::env(SPREAD_REPORT) w]
 set failures 0
 proc say {line} {
@@ -63,9 +70,9 @@ foreach clock {pix_clk cfg_clk} {
 # Add the SRAM clock pins to the pixel clock's sinks
 set macro_pins {}
 foreach inst [get_cells -hierarchical *] {
-  if {[get_property [get_lib_cells -of_objects $inst] name] ne $sram_master} continue
-  foreach port {clk0 clk1} {
-    set pin [sta::find_pin "[get_full_name $inst]/$port"]
+  if {[get_property $inst ref_name] ne $sram_master} continue
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin lib_pin_name] ni {clk0 clk1}} continue
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $times pix_clk]} {
       say "FAIL [get_full_name $pin] has no pixel clock arrival"

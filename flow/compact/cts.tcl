@@ -222,6 +222,15 @@ report_clock_means 4_1_cts_tree
 report_port_skew 4_1_cts_tree
 report_stage_timing 4_1_cts_tree
 
+# Narrow the pixel tree: take out padding above the latest branches and
+# build the earliest branches deeper below their gates, to 0.6 ns on
+# placement estimates, which leaves 0.2 ns of the target to routing
+source flow/compact/balance.tcl
+balance_pixel_tree 0.6 60
+detailed_placement
+estimate_parasitics -placement
+report_clock_means 4_1_cts_balanced
+
 # Bring the configuration tree's mean arrival to the pixel tree's with
 # delay cells at its root, one at a time, each the one that leaves the
 # smallest difference
