@@ -62,10 +62,10 @@ $(COMPACT)/2_5_scan.odb: $(COMPACT_STAMPS)/scan | $(COMPACT)/2_4_taps.odb
 	$(call compact_stage,2_5_scan,flow/scan.tcl)
 
 # Placement and chains
-$(COMPACT_STAMPS)/global_place: $(COMPACT_STAMPS)/scan flow/global_place.tcl FORCE
+$(COMPACT_STAMPS)/global_place: $(COMPACT_STAMPS)/scan flow/compact/global_place.tcl FORCE
 	$(compact_stamp)
 $(COMPACT)/3_1_global_place.odb: $(COMPACT_STAMPS)/global_place | $(COMPACT)/2_5_scan.odb
-	$(call compact_stage,3_1_global_place,flow/global_place.tcl)
+	$(call compact_stage,3_1_global_place,flow/compact/global_place.tcl)
 
 $(COMPACT_STAMPS)/scan_chains: $(COMPACT_STAMPS)/global_place flow/scan_chains.tcl FORCE
 	$(compact_stamp)
@@ -214,11 +214,17 @@ compact-check-floorplan-final: $(COMPACT)/6_final.odb
 	CHECK_PLAN=compact CHECK_DB=$(COMPACT)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Tree targets on sign-off's parasitics of the final database
-compact-clock-spread: $(COMPACT)/6_final.odb
+compact-clock-spread: $(COMPACT)/6_final.odb $(BUILD)/signoff_parasitics/parasitics/ss_100C_1v60.spef
 	signoff run $(COMPACT_TOML) --only parasitics --out $(COMPACT)/signoff_parasitics_final -j 3
 	@mkdir -p build/capture
 	SPREAD_DB=$(COMPACT)/6_final.odb SPREAD_PARASITICS=$(COMPACT)/signoff_parasitics_final/parasitics \
 	  SPREAD_REPORT=build/capture/compact_spread.rpt $(OPENROAD) scripts/clock_spread.tcl
+	@if SPREAD_DB=$(BUILD)/6_1_fill.odb SPREAD_PARASITICS=$(BUILD)/signoff_parasitics/parasitics \
+	  SPREAD_REPORT=build/capture/base_spread.rpt $(OPENROAD) scripts/clock_spread.tcl >build/capture/base_spread.log 2>&1; then \
+	  echo "compact-clock-spread: the base's trees passed"; exit 1; fi
+	@grep -q "^FAIL pixel_spread" build/capture/base_spread.rpt && grep -q "^FAIL mean_match" build/capture/base_spread.rpt \
+	  || { echo "compact-clock-spread: the base's trees were not failed on both targets"; exit 1; }
+	@echo "compact-clock-spread: the base's trees fail both targets, as they must"
 
 compact-capture-timing: $(COMPACT)/6_final.odb
 	@mkdir -p build/capture
