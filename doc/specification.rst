@@ -744,20 +744,28 @@ derivative's pixel tree is built in this order:
 1. The SRAM port clock gates stand beside the macros' clock pins, as in the
    base; every other gate stands where the placer put it, among its
    registers.
-2. The tree is built with no delay buffers (``-delay_buffer_derate 0``)
-   and with the levels of the gated branches balanced
-   (``-balance_levels``): a branch's depth, not padding above its gate,
-   sets its latency.
-3. ``scripts/clock_spread.tcl`` reads each sink's arrival by branch. A
-   branch that still ends early or late is balanced by moving its gate
-   along the tree (nearer to or farther from the root buffer that drives
-   it) or by building it one level deeper or shallower, and the tree is
-   built again; no delay cell goes above a gate.
+2. The tree is built by the base's command. In this version of the tree
+   builder neither ``-delay_buffer_derate 0`` nor ``-balance_levels``
+   (which it reports as obsolete) keeps the delay buffers (``delaybuf_*``)
+   off the gates: built on the base's placement with both, the tree still
+   had 20 of them and spread over 1.67 ns on placement estimates.
+3. ``flow/compact/balance.tcl`` then narrows the tree on placement
+   estimates, one step at a time. A step takes out the delay buffer above
+   the latest sinks whose removal keeps them clear of the earliest sink,
+   or else builds the branch of the earliest sink one level deeper: a
+   ``clkbuf_8`` below the highest cell of that branch that has no clock
+   gate below it, that is, below a gate or inside the free registers'
+   tree. A deeper branch that widens the spread is undone. No cell is
+   added above a gate. The steps stop at 0.6 ns, which leaves 0.2 ns of
+   the target to routing, or when no step narrows the spread.
+4. ``scripts/clock_spread.tcl`` reads each sink's arrival by branch on
+   sign-off's parasitics of the final database.
 
 The configuration tree is built by the same command. Its latency is then
 brought to the pixel clock's mean by a chain of clock delay cells
-(``clkdlybuf4s``) at its root, after the ``cfg_clk`` input buffer, sized
-from the two trees' mean arrivals at ss on placement parasitics. The
+(``clkdlybuf4s50_1`` and smaller) between the ``cfg_clk`` pin and the tree,
+chosen one at a time as the cell that leaves the smallest difference of
+the two trees' mean arrivals at ss on placement estimates. The
 padding is at the root of a clock of about 1,000 registers and not above a
 gate, so it moves the whole configuration domain together.
 

@@ -7,13 +7,13 @@ set_repair_cells
 # Buffer every port
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 
-# Place for timing and routability at the base's target density. The
-# derivative's channel is 363 um tall, against about 620 um in the base,
-# and placed for timing alone its logic crowded the channel's two
-# horizontal layers west of the column: global routing overflowed 1,994
-# times, 1,429 of them horizontally.
+# Place for timing and routability at a lower target density than the
+# base's. At 0.5 the resampler and the register block packed the mouth of
+# the logic column, and global routing overflowed 1,994 times (1,775 with
+# routability alone), mostly on their own nets in the 363 um channel. The
+# cross of channel and column holds about 1.4 mm2 for 0.29 mm2 of cells.
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30} \
-  -routability_driven -density 0.5 -pad_left 1 -pad_right 1
+  -routability_driven -density 0.35 -pad_left 1 -pad_right 1
 
 # Pull each SRAM's read-capture registers to its read port and drop the
 # buffers that placement put ahead of them, because the read path has only
