@@ -176,8 +176,13 @@ SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-base own-final release
 signoff:
 	$(MAKE) --no-print-directory $(BUILD)/6_final.gds $(ECO)/eldorado_bac_82.gds $(GRADE)/eldorado_bac_100.gds
+	$(MAKE) --no-print-directory -k -j 5 signoff-base signoff-eco signoff-100 own-final compact-all
+
+# The derivative from its floorplan to its whole run and own checks
+.PHONY: compact-all
+compact-all:
 	$(MAKE) --no-print-directory $(COMPACT)/6_final.gds
-	$(MAKE) --no-print-directory -k -j 5 signoff-base signoff-eco signoff-100 compact-signoff own-final
+	$(MAKE) --no-print-directory -k -j 2 compact-signoff compact-own-final
 
 signoff-base: $(BUILD)/6_final.gds
 	signoff run signoff/eldorado_bac.toml --record --out build/signoff_full -j $(SIGNOFF_JOBS)
@@ -190,7 +195,6 @@ own-final: $(BUILD)/6_final.odb $(ECO_DB) $(GRADE_DB) $(ECO)/base_signoff/parasi
 	tests/scan_shift.sh $(ECO_DB)
 	tests/scan_shift.sh $(GRADE_DB)
 	$(MAKE) --no-print-directory capture-timing
-	$(MAKE) --no-print-directory compact-own-final
 
 # Scan capture timing with both clocks on one tester waveform: the base
 # on sign-off's parasitics, the 82 MHz and 100 MHz databases on their last
@@ -205,16 +209,20 @@ capture-timing: $(BUILD)/6_final.odb $(ECO)/base_signoff/parasitics/ss_100C_1v60
 	CAPTURE_DB=$(GRADE_DB) CAPTURE_PARASITICS=$(GRADE_LAST:.odb=_parasitics) CAPTURE_REPORT=build/capture/grade_100.rpt \
 	  $(OPENROAD) scripts/capture_timing.tcl
 
-# Release runs of the four revisions, side by side, once runs/signoff.csv
-# holds the figures that make signoff recorded: every check with the
-# release bars, nothing open, and the figures held to the record
+# Release runs of the three signed-off revisions, side by side, once
+# runs/signoff.csv holds the figures that make signoff recorded: every
+# check with the release bars, nothing open, and the figures held to the
+# record. The compact derivative has a release run of its own
+# (make release-compact), which joins this target once it is signed off.
 release: $(BUILD)/6_final.gds $(ECO)/eldorado_bac_82.gds $(ECO)/eldorado_bac_82.sdc $(GRADE)/eldorado_bac_100.gds \
-  $(GRADE)/eldorado_bac_100.sdc $(COMPACT)/6_final.gds
+  $(GRADE)/eldorado_bac_100.sdc
 	signoff run signoff/eldorado_bac.toml --release --out build/release_base -j $(SIGNOFF_JOBS) & base=$$!; \
 	  signoff run signoff/eldorado_bac_eco.toml --release --out build/release_eco -j $(SIGNOFF_JOBS) & eco=$$!; \
 	  signoff run signoff/eldorado_bac_100.toml --release --out build/release_100 -j $(SIGNOFF_JOBS) & grade=$$!; \
-	  signoff run signoff/eldorado_bac_compact.toml --release --out build/release_compact -j $(SIGNOFF_JOBS) & compact=$$!; \
-	  base_code=0; wait $$base || base_code=$$?; eco_code=0; wait $$eco || eco_code=$$?; \
-	  grade_code=0; wait $$grade || grade_code=$$?; compact_code=0; wait $$compact || compact_code=$$?; \
-	  echo "release: base exit $$base_code, 82 MHz exit $$eco_code, 100 MHz exit $$grade_code, compact exit $$compact_code"; \
-	  test $$base_code -eq 0 -a $$eco_code -eq 0 -a $$grade_code -eq 0 -a $$compact_code -eq 0
+	  base_code=0; wait $$base || base_code=$$?; eco_code=0; wait $$eco || eco_code=$$?; grade_code=0; wait $$grade || grade_code=$$?; \
+	  echo "release: base exit $$base_code, 82 MHz exit $$eco_code, 100 MHz exit $$grade_code"; \
+	  test $$base_code -eq 0 -a $$eco_code -eq 0 -a $$grade_code -eq 0
+
+.PHONY: release-compact
+release-compact: $(COMPACT)/6_final.gds
+	signoff run signoff/eldorado_bac_compact.toml --release --out build/release_compact -j $(SIGNOFF_JOBS)

@@ -225,3 +225,11 @@ D-10  Full-cycle paths grow to about 3.4 mm from   low      No change; the place
 
 The reviewer found the macro and pin fit, the IR arithmetic and the
 full-cycle budgets sound (rows 8 to 10 of its report).
+
+Rows D-3, D-5, D-6 and D-9 name checks of the derivative's final database:
+``make capture-timing``, sign-off's clocks and ir checks and ``make
+compact-clock-spread``. The derivative did not route (runs/compact.rst), so
+none of them has run on it, and those rows are not covered yet. Rows D-2
+and D-8 are covered by ``make compact-check-floorplan`` on the first
+attempt's placed database with its trees (64.0%, 4 of 4 keep-outs), and
+row D-7 by the global-route congestion reports in runs/compact.rst.

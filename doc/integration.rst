@@ -90,6 +90,40 @@ These arrivals are the same in the base and the 82 MHz revision and in both
 modes. The 100 MHz revision's clock delay cells move the pixel clock's mean
 arrival by up to 0.04 ns.
 
+Compact derivative
+------------------
+
+The compact derivative (``eldorado_bac_compact``) is the same netlist in a
+die of 3,264.0 x 1,305.6 um (4,261,478 um2, 2.5:1) at 65% utilization,
+against 3,896.4 x 1,558.56 um for the three revisions above. It is not
+signed off: its layout does not route yet (README, Open), so it ships no
+views, and ``make handoff-compact`` builds them only once it has a final
+database. What differs for you:
+
+============================== ============================================
+item                           derivative
+============================== ============================================
+macros                         two rows of two pairs, with a logic column
+                               310.5 um wide between the pairs
+pixel input, ``pix_clk``,      west edge, y from 594.66 to 708.90 um
+``pix_rst_n``                  (``pix_clk`` at 655.86 um)
+pixel output                   east edge, y from 598.74 to 704.82 um
+register port, ``cfg_clk``,    south edge, x from 1,489.25 to 1,774.45 um
+``cfg_rst_n``, scan            (``cfg_clk`` at 1,590.45 um)
+supply pins                    met5 strap ends at x = 4.0 and 3,260.0 um,
+                               VDD at y = 85.88 + 100k um, VSS at
+                               y = 35.88 + 100k um
+configuration clock            delayed at its root to the pixel clock's
+                               mean, about 4.7 to 4.9 ns after the pin at
+                               ss on placement estimates (about 2.3 ns in
+                               the base)
+============================== ============================================
+
+The port budgets count from each clock's mean arrival in both layouts, so
+they stand. The sequencer that drives the register port sees the later
+configuration clock: the registers sample about 2.5 ns later against the
+``cfg_clk`` pin than in the base.
+
 Clocks and resets
 -----------------
 

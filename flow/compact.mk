@@ -240,9 +240,8 @@ compact-own-final: $(COMPACT)/6_final.odb
 	$(MAKE) --no-print-directory compact-clock-spread
 	$(MAKE) --no-print-directory compact-capture-timing
 
-# Hand-off views of the derivative
+# Hand-off views of the derivative (make handoff-compact)
 $(eval $(call handoff_views,eldorado_bac_compact,$(COMPACT)/6_final.odb,$(COMPACT)/6_final.gds,flow/eldorado_bac.sdc,flow/eldorado_bac_shift.sdc,handoff-compact))
-handoff: handoff-compact
 
 # Timing of the derivative at the ECO revisions' periods, a report only:
 # the base's SDC at 12.195 and 10.000 ns with nothing else changed, and the

@@ -124,3 +124,62 @@ x = 1,200 and 1,476 um, at the mouth of the logic column, and over the
 edges of the two macros beside the column. The routability mode did not
 change the cause: the logic fills a cross whose channel arm is 363 um
 tall, so its wiring runs mostly east-west on the two horizontal layers.
+
+Third placement: lower density
+------------------------------
+
+The nets in the overflowed gcells at the column's mouth are mostly the
+resampler's own nets (partial products, reduction results, digits) and the
+register block's (``staging_coef``, ``coefs``), not the SRAM buses: the two
+units packed the mouth at the timing-driven density of 0.55. The third
+placement lowers the target density to 0.35, with routability kept on, so
+that they spread over the cross, which holds about 1.4 mm2 for 0.29 mm2 of
+cells. The logic then filled most of the channel's length
+(``compact_placed_3.png``); placed timing at ss was +2.058 ns. Global
+routing overflowed 1,411 times, 621 of them in gcells without capacity::
+
+  Total          1247131        406047           32.56%            10 / 12 / 1411
+  timing: 5_1_global_route functional slow setup WNS 0.656 ns TNS 0.000 ns, hold WNS 0.405 ns
+  port skew: pix_clk slow, 67 port registers, farthest 0.658 ns from the mean, 2 over the limit
+
+The tree stage of this placement did worse: the balance stopped after six
+steps at 1.883 ns on placement estimates (2.508 ns as built), because the
+earliest sinks' branches had no cell left that could be built deeper
+without reaching the latest sinks.
+
+Where it stands
+---------------
+
+=================== =========== =========== ===========
+figure              attempt 1   attempt 2   attempt 3
+=================== =========== =========== ===========
+placement           timing,     + routability + density
+                    0.5                     0.35
+placed WNS at ss    +2.214 ns   +2.337 ns   +2.058 ns
+pixel tree, placed  0.851 ns    0.818 ns    1.883 ns
+estimates
+global-route        1,994       1,775       1,411
+overflow
+detailed route      940 after   not run     not run
+                    8 passes,
+                    stopped
+=================== =========== =========== ===========
+
+None of the three placements routes. Each attempt cut the overflow by 10
+to 20%, far short of the base's 60, which its detailed route cleared. What
+limits the derivative is the outline: two macro rows of 416.54 um in a core
+1,283.84 um tall leave a channel of 363 um, and the logic's wiring in that
+channel runs east-west on met1 and met3 only. The next steps that the
+figures point to are a wider logic column (pairs with narrower gaps), a
+fence that keeps the resampler and the register block in the column, and
+the base's global-route layer adjustments measured against detailed
+routing on this layout. The tree targets were not measured on sign-off's
+parasitics, since no final database exists; the best figure on placement
+estimates is 0.818 ns (attempt 2), with the configuration tree's mean
+within 0.063 ns of the pixel tree's in every attempt.
+
+``make compact-check-floorplan`` passes on attempt 1's placed database with
+its trees (64.0%, target 65% within one point) and fails its bad case on
+all eight targets. ``scripts/clock_spread.tcl`` fails the base's trees on
+both targets (1.747 ns spread, means 2.007 ns apart on sign-off's
+parasitics of ``6_1_fill``), which is its failing case.

@@ -56,3 +56,14 @@ release_1_2_100,release 1.2,grade database (signoff_100),,,0.054,0.253,,0,385581
 release_1_2_run_base,release 1.2,6_final (release_base),,,0.038,2.084,,0,384307,"signoff run --release at 833fa19: SIGNOFF PASS, 30 checks, record 18 of 18"
 release_1_2_run_82,release 1.2,ECO database (release_eco),,,0.050,1.492,,0,385226,"signoff run --release at 833fa19: SIGNOFF PASS, 31 checks, record 19 of 19"
 release_1_2_run_100,release 1.2,grade database (release_100),,,0.054,0.253,,0,385581,"signoff run --release at 833fa19: SIGNOFF PASS, 31 checks, record 19 of 19"
+compact_place_1,compact,3_3_detail_place,2.214,0.000,,2.214,,,,"derivative, 472 rows, timing-driven at density 0.5, 6 threads; 64.0% with the trees (make compact-check-floorplan)"
+compact_cts_1,compact,4_3_capture_hold,1.948,0.000,0.047,,,,,"pixel tree 0.851 ns on placement estimates after flow/compact/balance.tcl (1.402 ns as built); cfg mean 0.039 ns from the pixel mean"
+compact_grt_1,compact,5_1_global_route,0.606,0.000,0.060,0.606,1994,,,"overflow 1,994 (1,429 horizontal) in the channel at the column's mouth; 4 pixel port registers over 0.5 ns (0.679 ns)"
+compact_drt_1,compact,5_2_detail_route (stopped),,,,,1994,940,,"violations 23,649 to 940 in 8 iterations, stalling; stopped"
+compact_place_2,compact,3_3_detail_place,2.337,0.000,,2.337,,,,"routability-driven at density 0.5; 2.93% inflation"
+compact_grt_2,compact,5_1_global_route,0.499,0.000,-0.080,0.499,1775,,,"overflow 1,775, mostly resampler and register block nets at the column's mouth; not routed"
+compact_place_3,compact,3_3_detail_place,2.058,0.000,,2.058,,,,"routability-driven at density 0.35; pixel tree 1.883 ns on placement estimates after the balance"
+compact_grt_3,compact,5_1_global_route,0.656,0.000,0.027,0.656,1411,,,"overflow 1,411 (621 in gcells without capacity); 2 pixel port registers over 0.5 ns; not routed"
+release_1_3_base,release 1.3,6_final (signoff_full),,,0.038,2.084,,0,384307,"whole run in the clean build on the new machine: SIGNOFF PASS, 29 checks; runs/signoff.csv unchanged"
+release_1_3_82,release 1.3,ECO database (signoff_eco),,,0.050,1.492,,0,385226,"SIGNOFF PASS, 30 checks; figures equal to release 1.2"
+release_1_3_100,release 1.3,grade database (signoff_100),,,0.054,0.253,,0,385581,"SIGNOFF PASS, 30 checks; figures equal to release 1.2"
