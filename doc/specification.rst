@@ -835,3 +835,11 @@ targets: ``scripts/check_floorplan.tcl`` with ``CHECK_PLAN=compact``
 orientations above, keep-outs over the four gaps, pin sides, scan, layers,
 rails), the scan shift simulation through every chain, and ``make
 capture-timing``.
+
+Three placements of this plan were judged at global route (timing-driven
+at a density of 0.5, with routability added, and at 0.35), and none
+routes: global routing overflowed 1,994, 1,775 and 1,411 times in the
+channel at the mouth of the logic column, where the base's route cleared
+60 (runs/compact.rst). The channel's height, which the outline and the two
+macro rows fix, is what limits the plan, so the derivative is not signed
+off.

@@ -8,14 +8,15 @@ every base stage and round, beside the compact derivative's stages at 6:
    the head of release 1.2's documents, with the derivative's files not yet
    written. Every base stage ran from synthesis.
 #. ``make`` of the 82 MHz and 100 MHz databases and their GDS and SDC, at
-   commit 80aeddf, whose changes add only the derivative's files, the
+   commit 9e5c47c, whose changes add only the derivative's files, the
    stamp writing and the make targets. No file that a base, 82 MHz or
    100 MHz stage reads changed (``git diff 833fa19`` lists only new files
    under ``flow/compact/``, ``flow/compact.mk``, the two scripts and the
    derivative's configuration).
 #. The three whole runs with ``--record`` side by side at 4 jobs each
-   (``make -k -j3 signoff-base signoff-eco signoff-100 SIGNOFF_JOBS=4``).
-#. ``make own-final`` and ``make release`` at the release commit.
+   (``make -k -j3 signoff-base signoff-eco signoff-100 SIGNOFF_JOBS=4``),
+   also at commit 9e5c47c.
+#. ``make own-final`` and ``make release`` at commit c170b6c.
 
 Stage times (``build/flow/logs/times.txt``), with the derivative's runs on
 the same cores::
@@ -56,6 +57,15 @@ not compared byte for byte. The base's stage inputs are those of release
 Own checks and release runs
 ---------------------------
 
-OWN_CHECKS
+``make own-final`` passed at commit c170b6c: ``make check-floorplan-final``
+(45.7% of the core, every target), ``tests/fourstate.sh``,
+``tests/gate_activity.sh``, ``tests/scan_shift.sh`` through all eight
+chains of the base, the 82 MHz and the 100 MHz databases (each chain's
+scan output follows its input after 532 or 533 cycles), and ``make
+capture-timing``, which gives the same 417 endpoints from ``cfg_clk`` to
+``pix_clk`` to mask in each revision as release 1.2 (-1.496 ns at ss on
+the base)::
+
+  paths cfg_clk to pix_clk slow setup 16.473 ns at linebuf/g_macro[0].captured[0]$_DFF_P_/SCD hold -1.496 ns at regs/clear_request_synchronizer/first_stage$_DFF_PN0_/D hold_misses 417
 
 RELEASE_RUNS

@@ -8,6 +8,8 @@ median wherever a detector sees aliasing. It is one flat sky130hd block with
 eight `sky130_sram_2kbyte_1rw1r_32x512_8` line buffers, built for a 79 MHz
 pixel clock and a 20 MHz register port, with an 82 MHz revision and a
 100 MHz speed grade, each made by timing ECO rounds on the routed database.
+A compact derivative of the same netlist at 65% utilization is in work
+and not yet routed.
 
 ![routed layout](runs/eldorado_bac_routed.png)
 
@@ -153,6 +155,8 @@ column gives the figures that its attempts reached (runs/compact.rst).
 | hold, func and shift | no negative slack | +0.038 ns at ff, +0.089 ns at tt | +0.050 ns at ff, +0.087 ns at tt | +0.054 ns at ff, +0.103 ns at tt | not routed |
 | port registers against the mean | 0.5 ns at ss | 0.405 ns | 0.406 ns | 0.365 ns | 0.658 to 0.697 ns at global route |
 | clock-pin slew at tt | 150 ps | 136 ps | 136 ps | 136 ps | not routed |
+| pixel tree, earliest to latest sink at ss | 0.8 ns, the derivative only | 1.836 ns (3.735 to 5.571) | | | 0.818 ns at best, on placement estimates only |
+| configuration tree's mean against the pixel tree's | within 0.2 ns, the derivative only | 2.19 ns earlier | | | within 0.063 ns on placement estimates |
 | slew at ss | 0.5 ns | 0 pins over | 0 pins over | 0 pins over | not routed |
 | power, workload at ss (estimate) | | 83.0 mW | 84.5 mW | 93.7 mW | not routed |
 | static IR drop (estimate) | 2.5% per rail | 0.68% (10.9 mV) | 0.70% (11.2 mV) | 0.81% (13.0 mV) | not routed |
