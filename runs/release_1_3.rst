@@ -68,4 +68,14 @@ the base)::
 
   paths cfg_clk to pix_clk slow setup 16.473 ns at linebuf/g_macro[0].captured[0]$_DFF_P_/SCD hold -1.496 ns at regs/clear_request_synchronizer/first_stage$_DFF_PN0_/D hold_misses 417
 
-RELEASE_RUNS
+``make release`` at commit c170b6c ran the three release runs side by side
+at 4 jobs each and ended with exit 0::
+
+  SIGNOFF PASS eldorado_bac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS eldorado_bac_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS eldorado_bac_100: 31 passed; not applicable: rebuilt, levels, faults
+  release: base exit 0, 82 MHz exit 0, 100 MHz exit 0
+
+The record check held the base to 18 of 18 recorded figures and each ECO
+revision to 19 of 19. The compact derivative has no release run, since it
+has no final database (runs/compact.rst).

@@ -67,3 +67,6 @@ compact_grt_3,compact,5_1_global_route,0.656,0.000,0.027,0.656,1411,,,"overflow 
 release_1_3_base,release 1.3,6_final (signoff_full),,,0.038,2.084,,0,384307,"whole run in the clean build on the new machine: SIGNOFF PASS, 29 checks; runs/signoff.csv unchanged"
 release_1_3_82,release 1.3,ECO database (signoff_eco),,,0.050,1.492,,0,385226,"SIGNOFF PASS, 30 checks; figures equal to release 1.2"
 release_1_3_100,release 1.3,grade database (signoff_100),,,0.054,0.253,,0,385581,"SIGNOFF PASS, 30 checks; figures equal to release 1.2"
+release_1_3_run_base,release 1.3,6_final (release_base),,,0.038,2.084,,0,384307,"signoff run --release at c170b6c: SIGNOFF PASS, 30 checks, record 18 of 18"
+release_1_3_run_82,release 1.3,ECO database (release_eco),,,0.050,1.492,,0,385226,"signoff run --release at c170b6c: SIGNOFF PASS, 31 checks, record 19 of 19"
+release_1_3_run_100,release 1.3,grade database (release_100),,,0.054,0.253,,0,385581,"signoff run --release at c170b6c: SIGNOFF PASS, 31 checks, record 19 of 19"

@@ -21,13 +21,14 @@ netlist at 65% in a 3,264.0 x 1,305.6 um die (runs/release_1_3.rst,
 runs/compact.rst). The derivative is not signed off: its global route
 overflows and its detailed route does not converge (Open), so `make
 release` judges the three revisions and `make release-compact` waits for
-the derivative.
+the derivative. `make release` ran at commit c170b6c; the commits after it
+change only the records and the documents.
 
 | revision | database | `signoff run --release` |
 |---|---|---|
-| base, 79 MHz | `build/flow/6_final.odb` | RELEASE_BASE |
-| 82 MHz | `build/eco/eldorado_bac_82.odb`, ECO round 1 | RELEASE_ECO |
-| 100 MHz | `build/eco100/eldorado_bac_100.odb`, grade rounds 1 and 2 | RELEASE_100 |
+| base, 79 MHz | `build/flow/6_final.odb` | SIGNOFF PASS `eldorado_bac`, 30 checks passed, record 18 of 18 |
+| 82 MHz | `build/eco/eldorado_bac_82.odb`, ECO round 1 | SIGNOFF PASS `eldorado_bac_eco`, 31 checks passed, record 19 of 19 |
+| 100 MHz | `build/eco100/eldorado_bac_100.odb`, grade rounds 1 and 2 | SIGNOFF PASS `eldorado_bac_100`, 31 checks passed, record 19 of 19 |
 | compact derivative, 79 MHz | `build/compact/6_final.odb` | not built: detailed routing did not converge |
 
 `signoff/pending` is empty. The base's stage scripts, the ECO scripts and
