@@ -59,7 +59,8 @@
       "+test=height",
       "+test=handshake",
       "+test=scan_mode",
-      "+test=long_interval"
+      "+test=long_interval",
+      "+test=long_period"
     ],
     "timescale": "1ns/1ps"
   },

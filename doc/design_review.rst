@@ -81,9 +81,14 @@ C-1   With a row period of 3,000 cycles, a frame   high     Cancellation counts 
       frame's second virtual pass standing, which           frame.
       then read overwritten rows and overlapped
       the following frame's first pass.
-C-2   A row interval over 65,535 cycles wrapped    medium   The interval counter saturates, and the      ``long_interval``
-      the row-period counter and started a virtual          specification states the outcome.
-      pass inside a real one.
+C-2   A row interval beyond the range of the       medium   The 24-bit interval counter saturates at     ``long_interval``,
+      row-period counter wrapped it and started a           16,777,215 cycles, the longest row period    ``long_period``
+      virtual pass inside a real one.                       for which the latency holds, and the
+                                                            specification states the outcome of a
+                                                            longer interval. The bench times every
+                                                            output row at periods of 65,540 and 70,000
+                                                            cycles; the saturation itself, which takes
+                                                            33.6 million cycles, is not simulated.
 C-3   ``in_sof`` inside a row matched both         medium   ``LINE_OVERLAP`` takes precedence; the       ``malformed``
       ``LINE_OVERLAP`` and ``EARLY_FRAME``.                 frame start is lost.
 C-4   An ignored row's own timing, and whether     medium   An ignored row is not timed, and its words   ``malformed``

@@ -45,7 +45,9 @@ package bac_pkg;
 
   // line buffer
   localparam int ROW_SLOTS = 4;
-  localparam int PERIOD_BITS = 16;
+  // row-period counter: it saturates at 16,777,215 cycles, the longest row
+  // period for which the latency holds
+  localparam int PERIOD_BITS = 24;
 
   // defaults of the staging registers and the active set; every site has
   // nine coefficient registers whatever TAPS is
