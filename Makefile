@@ -164,19 +164,20 @@ own-checks: $(BUILD)/3_3_detail_place.odb
 	tests/scan_shift.sh $(BUILD)/3_3_detail_place.odb
 
 # Every stage from a clean checkout, then side by side the whole sign-off
-# runs of the base, of the 82 MHz database, of the 100 MHz database and of
-# the compact derivative, which record their figures in runs/signoff.csv,
-# and the project's own checks on the final databases: the floorplan
-# targets, the scan shift through every chain, the scan capture timing and
-# the derivative's tree targets.
-# The databases are built first, one stage at a time, and then each run
-# takes SIGNOFF_JOBS of the 15 cores, so that four runs fill them.
-# -k lets each go on when another fails.
+# runs of the base, of the 82 MHz database and of the 100 MHz database,
+# which record their figures in runs/signoff.csv, and the project's own
+# checks on the final databases: the floorplan targets, the scan shift
+# through every chain and the scan capture timing.
+# The base is built first, one stage at a time, then the 82 MHz and
+# 100 MHz rounds side by side, and then each run takes SIGNOFF_JOBS of the
+# 15 cores. -k lets each go on when another fails. The compact derivative
+# is not signed off and builds on its own (make compact-all).
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-base own-final release
 signoff:
-	$(MAKE) --no-print-directory $(BUILD)/6_final.gds $(ECO)/eldorado_bac_82.gds $(GRADE)/eldorado_bac_100.gds
-	$(MAKE) --no-print-directory -k -j 5 signoff-base signoff-eco signoff-100 own-final compact-all
+	$(MAKE) --no-print-directory $(BUILD)/6_final.gds $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef
+	$(MAKE) --no-print-directory -j 2 $(ECO)/eldorado_bac_82.gds $(GRADE)/eldorado_bac_100.gds
+	$(MAKE) --no-print-directory -k -j 4 signoff-base signoff-eco signoff-100 own-final
 
 # The derivative from its floorplan to its whole run and own checks
 .PHONY: compact-all
@@ -190,6 +191,7 @@ signoff-base: $(BUILD)/6_final.gds
 own-final: $(BUILD)/6_final.odb $(ECO_DB) $(GRADE_DB) $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef
 	$(MAKE) --no-print-directory check-floorplan-final
 	tests/fourstate.sh
+	tests/row_period_saturation.sh
 	tests/gate_activity.sh
 	tests/scan_shift.sh $(BUILD)/6_final.odb
 	tests/scan_shift.sh $(ECO_DB)

@@ -29,8 +29,7 @@ grade-sdc: $(GRADE)/eldorado_bac_100.sdc
 # Rounds, each a settings file eco/round_100_N.tcl for eco/grade_round.tcl.
 # Round 1 repairs the base on sign-off's parasitics, round 2 round 1's
 # result on its own extraction. A round reruns when its scripts, its
-# settings, its input or the 100 MHz SDC change in content. Round 1 waits
-# for the 82 MHz round, so that two rounds never share the cores.
+# settings, its input or the 100 MHz SDC change in content.
 GRADE_ROUNDS ?= 1 2
 GRADE_LAST := $(GRADE)/round_$(lastword $(GRADE_ROUNDS))/eldorado_bac_100.odb
 GRADE_ROUND_TCL := eco/grade_round.tcl eco/grade_repair.tcl eco/changes.tcl
@@ -49,7 +48,7 @@ $(GRADE)/round_$(1)/eldorado_bac_100.odb: $(STAMPS)/grade_round_$(1) | $(2)
 	  || { echo "grade: round $(1) failed, see $$(@D)/round.log"; tail -5 $$(@D)/round.log; exit 1; }
 	@grep -A20 "^eco: figures of" $$(@D)/round.log
 endef
-$(eval $(call grade_round,1,$(BUILD)/6_final.odb $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef $(ECO_LAST)))
+$(eval $(call grade_round,1,$(BUILD)/6_final.odb $(ECO)/base_signoff/parasitics/ss_100C_1v60.spef))
 $(eval $(call grade_round,2,$(GRADE)/round_1/eldorado_bac_100.odb))
 
 # Grade database: a copy of the last round's result
