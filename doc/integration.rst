@@ -100,24 +100,29 @@ signed off: its layout does not route yet (README, Open), so it ships no
 views, and ``make handoff-compact`` builds them only once it has a final
 database. What differs for you:
 
-============================== ============================================
-item                           derivative
-============================== ============================================
-macros                         two rows of two pairs, with a logic column
-                               310.5 um wide between the pairs
-pixel input, ``pix_clk``,      west edge, y from 594.66 to 708.90 um
-``pix_rst_n``                  (``pix_clk`` at 655.86 um)
-pixel output                   east edge, y from 598.74 to 704.82 um
-register port, ``cfg_clk``,    south edge, x from 1,489.25 to 1,774.45 um
-``cfg_rst_n``, scan            (``cfg_clk`` at 1,590.45 um)
-supply pins                    met5 strap ends at x = 4.0 and 3,260.0 um,
-                               VDD at y = 85.88 + 100k um, VSS at
-                               y = 35.88 + 100k um
-configuration clock            delayed at its root to the pixel clock's
-                               mean, about 4.7 to 4.9 ns after the pin at
-                               ss on placement estimates (about 2.3 ns in
-                               the base)
-============================== ============================================
++-----------------------------+--------------------------------------------+
+| item                        | derivative                                 |
++=============================+============================================+
+| macros                      | two rows of two pairs, with a logic column |
+|                             | 310.5 um wide between the pairs            |
++-----------------------------+--------------------------------------------+
+| pixel input, ``pix_clk``,   | west edge, y from 594.66 to 708.90 um      |
+| ``pix_rst_n``               | (``pix_clk`` at 655.86 um)                 |
++-----------------------------+--------------------------------------------+
+| pixel output                | east edge, y from 598.74 to 704.82 um      |
++-----------------------------+--------------------------------------------+
+| register port, ``cfg_clk``, | south edge, x from 1,489.25 to 1,774.45 um |
+| ``cfg_rst_n``, scan         | (``cfg_clk`` at 1,590.45 um)               |
++-----------------------------+--------------------------------------------+
+| supply pins                 | met5 strap ends at x = 4.0 and 3,260.0 um, |
+|                             | VDD at y = 85.88 + 100k um, VSS at         |
+|                             | y = 35.88 + 100k um                        |
++-----------------------------+--------------------------------------------+
+| configuration clock         | delayed at its root to the pixel clock's   |
+|                             | mean, about 4.7 to 4.9 ns after the pin at |
+|                             | ss on placement estimates (about 2.3 ns in |
+|                             | the base)                                  |
++-----------------------------+--------------------------------------------+
 
 The port budgets count from each clock's mean arrival in both layouts, so
 they stand. The sequencer that drives the register port sees the later
@@ -159,12 +164,14 @@ Programming
 
 After both resets, or after you see ``RESET_DEFAULTS``:
 
+#. Write 1 to ``RESET_DEFAULTS`` in ``STATUS`` to clear it.
 #. Write the staging registers (``COEF``, ``CONTROL``, ``HEIGHT``, the
    thresholds and the shifts).
 #. Write 1 to ``UPDATE``.
-#. Read ``UPDATE`` until it returns 0. The new set applies from the next frame
-   whose row 1 starts after the request was raised.
-#. Write 1 to ``RESET_DEFAULTS`` in ``STATUS`` to clear it.
+#. Read ``UPDATE`` until it returns 0. The new set applies from the first frame
+   that copies it (see the interface document, Update handshake).
+#. Read ``STATUS``. If ``RESET_DEFAULTS`` is set again, start over, because a
+   pixel-domain reset may have returned the active set to the pass-through set.
 
 The pixel input needs no set-up beyond that. Send frames of ``HEIGHT`` rows,
 each row 1,024 consecutive valid words, and keep the row period steady across

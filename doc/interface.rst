@@ -19,8 +19,8 @@ port           dir   width  clock   use
 ``in_sof``     in    1      pix     start of frame, with ``in_valid`` and ``in_sol``
 ``in_data``    in    24     pix     lane 1 in bits 23:12, lane 0 in bits 11:0
 ``out_valid``  out   1      pix     output word valid
-``out_sol``    out   1      pix     start of line
-``out_sof``    out   1      pix     start of frame
+``out_sol``    out   1      pix     start of line, 0 while ``out_valid`` is low
+``out_sof``    out   1      pix     start of frame, 0 while ``out_valid`` is low
 ``out_data``   out   24     pix     as ``in_data``; zero while ``out_valid`` is low
 ``cfg_clk``    in    1              configuration clock, 20 MHz
 ``cfg_rst_n``  in    1      async   configuration-domain reset, active low
@@ -49,7 +49,11 @@ For a read, ``reg_rdata`` is valid in that cycle and zero otherwise. An access
 takes two cycles from the first edge that samples the request to the edge that
 samples ``reg_ack``. A write to ``STATUS`` or ``UPDATE`` can wait longer for a
 handshake (see below), and the first access after a configuration reset waits
-for the staging defaults.
+for the staging defaults (see Resets). With ``pix_clk`` at 79 MHz or faster
+and the pixel domain out of reset, a write of ``STATUS`` with any of bits 0 to
+6 set takes at most six cycles, counted the same way. Right after another such
+write it takes at most eight, because the previous clear's acknowledge must
+fall first.
 
 The block ignores the request sampled on the edge that ends the ``reg_ack``
 cycle, so a request that you are still holding when you see the acknowledge is
@@ -108,7 +112,11 @@ bit name                  domain      set by
 === ===================== =========== =================================================
 
 Bits 0 to 6 are held in the pixel domain and reach ``STATUS`` through two-flop
-synchronizers, so a read shows them two or three ``cfg_clk`` cycles late.
+synchronizers. Each of bits 2 to 6 is set two ``pix_clk`` cycles after the edge
+that samples the input word (or the gap in ``in_valid``) that causes it.
+``HEIGHT_CLAMPED`` is set in the copy cycle, and ``RESET_DEFAULTS`` is set as
+soon as ``pix_rst_n`` falls. A read returns the flags as they were two or three
+``cfg_clk`` cycles before the edge that raises its ``reg_ack``.
 
 You clear flags by writing 1 to them. For the pixel-domain bits the write
 starts a four-phase clear handshake: the mask is held in a register of the
@@ -117,15 +125,17 @@ domain clears the flags in the mask and returns an acknowledge, and the
 request and acknowledge then fall in turn. ``reg_ack`` for the write is given
 only when the pixel domain's acknowledge has been seen, so a read after it
 shows the cleared flags. A flag whose event occurs in the cycle of the clear
-stays set. Bit 7 is cleared at once. A write of ``STATUS`` with no pixel-domain
-bit set is acknowledged at once. A new clear request is raised only when the
+stays set. Bit 7 is cleared when the write is acknowledged. A write of
+``STATUS`` with no pixel-domain bit set is acknowledged at once. A new clear request is raised only when the
 acknowledge of the previous clear has fallen, so clears never merge.
 
 A clear cannot complete while the pixel domain is in reset, so a ``STATUS``
-write then waits for its release. After a pixel-domain reset,
-``RESET_DEFAULTS`` can be cleared only by a clear request that the pixel domain
-has seen low after the reset ended and then high. A clear that was pending
-across the reset therefore leaves ``RESET_DEFAULTS`` set, and you write
+write then waits for its release. The edge that samples ``reg_ack`` is then no
+later than the sixth rising edge of ``cfg_clk`` after ``pix_rst_n`` rises.
+After a pixel-domain reset, ``RESET_DEFAULTS`` can be cleared only by a clear
+request that the pixel domain has seen low after the reset ended and then high.
+A clear that was pending across the reset therefore leaves ``RESET_DEFAULTS``
+set, and you write
 ``STATUS`` again to clear it.
 
 Frame count
@@ -133,9 +143,12 @@ Frame count
 
 ``FRAME_COUNT`` counts accepted start-of-frames. It is kept in the pixel domain,
 crosses as a Gray code through two-flop synchronizers and is converted back, so
-a read gives a value that the counter held no more than three ``cfg_clk``
-cycles earlier. A pixel-domain reset sets it to 0, and a read within three
-``cfg_clk`` cycles of that reset may return any value.
+a read returns a value that the count has held. An accepted start-of-frame
+advances the count three ``pix_clk`` cycles after the edge that samples its
+word, and ``reg_rdata`` shows the count as it was two or three ``cfg_clk``
+cycles before the edge that raises ``reg_ack``. A pixel-domain reset sets the
+count to 0 as ``pix_rst_n`` falls, and a read whose ``reg_ack`` is raised within
+three ``cfg_clk`` cycles after ``pix_rst_n`` falls may return any value.
 
 Update handshake
 ----------------
@@ -163,8 +176,9 @@ Resets
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-stage synchronizer of that domain. In scan mode the
 synchronizers are bypassed. The pixel domain leaves reset at the second or
-third rising edge of ``pix_clk`` after ``pix_rst_n`` rises, and an input word
-sampled from the fourth rising edge on is taken.
+third rising edge of ``pix_clk`` after ``pix_rst_n`` rises. An input word
+sampled at the first two of these edges is ignored, one sampled at the third
+may be taken or ignored, and one sampled from the fourth on is taken.
 
 **Pixel-domain reset alone.** The pipeline empties, the outputs go idle
 (``out_valid``, ``out_sol``, ``out_sof`` and ``out_data`` are 0), the active set
@@ -183,36 +197,55 @@ asynchronous reset. After release, once the update request has been low for two
 registers and the clear mask are loaded with their defaults. The reset ends
 there: before that cycle the port takes no request and gives no ``reg_ack``.
 The first request sampled after the defaults are loaded is served as usual.
+A read or a staging write held from the release sees ``reg_ack`` no later than
+the eighth rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, or the third
+edge after the one at which the synchronized update acknowledge falls if that
+is later. While ``pix_clk`` runs, that acknowledge is already low at the
+release.
 The pixel domain keeps running with its active set.
 
 Where requests meet
 -------------------
 
-========================================== =================================================
-case                                       outcome
-========================================== =================================================
-staging write while ``UPDATE`` is up       acknowledged, discarded, ``STAGING_LOCKED`` set
-request held into the cycle after          not served again; the next access is taken on the
-``reg_ack``                                edge after
-flag event in the clear cycle              the flag stays set
-``STATUS`` write while the pixel domain    acknowledged after release, when the clear is done;
-is in reset                                ``RESET_DEFAULTS`` stays set
-pixel reset during an update handshake     the acknowledge falls; a request still up is taken
-                                           at the next frame's row 1
-configuration reset during an update       request falls at once; if the copy happened the new
-handshake                                  set stands whole, otherwise the old one does;
-                                           staging defaults load only after the pixel domain's
-                                           acknowledge has fallen
-configuration reset during a clear          the request falls at once and no ``reg_ack`` is
-handshake                                  given; the masked flags may or may not be cleared
-                                           (the order is free)
-read of ``STATUS`` or ``FRAME_COUNT``      served at once with the synchronized values
-while the pixel domain is in reset         (``RESET_DEFAULTS`` set, other pixel flags and the
-                                           count 0 once the reset has crossed)
-access in the first cycle after            not taken until the staging defaults are loaded
-``cfg_rst_n`` is released
-input in the first cycles after            ignored until the first ``in_sof``
-``pix_rst_n`` is released
-SRAM read and write of one address         never in one cycle: the write of a word lags its
-                                           read by at least one cycle
-========================================== =================================================
++-----------------------------------------+-----------------------------------------------------+
+| case                                    | outcome                                             |
++=========================================+=====================================================+
+| staging write while ``UPDATE`` is up    | acknowledged, discarded, ``STAGING_LOCKED`` set     |
++-----------------------------------------+-----------------------------------------------------+
+| staging write, or write of 1 to         | served as while the request is up or as after it    |
+| ``UPDATE``, as the update request falls | has fallen, which ``STAGING_LOCKED`` and            |
+|                                         | ``UPDATE`` show (the order is free)                 |
++-----------------------------------------+-----------------------------------------------------+
+| request held into the cycle after       | not served again; the next access is taken on the   |
+| ``reg_ack``                             | edge after                                          |
++-----------------------------------------+-----------------------------------------------------+
+| flag event in the clear cycle           | the flag stays set                                  |
++-----------------------------------------+-----------------------------------------------------+
+| ``STATUS`` write while the pixel domain | acknowledged after release, when the clear is done; |
+| is in reset                             | ``RESET_DEFAULTS`` stays set                        |
++-----------------------------------------+-----------------------------------------------------+
+| pixel reset during an update handshake  | the acknowledge falls; a request still up is taken  |
+|                                         | at the next frame's row 1                           |
++-----------------------------------------+-----------------------------------------------------+
+| configuration reset during an update    | request falls at once; if the copy happened the new |
+| handshake                               | set stands whole, otherwise the old one does;       |
+|                                         | staging defaults load only after the pixel domain's |
+|                                         | acknowledge has fallen                              |
++-----------------------------------------+-----------------------------------------------------+
+| configuration reset during a clear      | the request falls at once and no ``reg_ack`` is     |
+| handshake                               | given; the masked flags may or may not be cleared   |
+|                                         | (the order is free)                                 |
++-----------------------------------------+-----------------------------------------------------+
+| read of ``STATUS`` or ``FRAME_COUNT``   | served at once with the synchronized values         |
+| while the pixel domain is in reset      | (``RESET_DEFAULTS`` set, other pixel flags and the  |
+|                                         | count 0 once the reset has crossed)                 |
++-----------------------------------------+-----------------------------------------------------+
+| access in the first cycle after         | not taken until the staging defaults are loaded     |
+| ``cfg_rst_n`` is released               |                                                     |
++-----------------------------------------+-----------------------------------------------------+
+| input in the first cycles after         | ignored until the first ``in_sof``                  |
+| ``pix_rst_n`` is released               |                                                     |
++-----------------------------------------+-----------------------------------------------------+
+| SRAM read and write of one address      | never in one cycle: the write of a word lags its    |
+|                                         | read by at least one cycle                          |
++-----------------------------------------+-----------------------------------------------------+

@@ -140,9 +140,11 @@ The block produces one output row, a *pass*, for every input row from row 2
 on: the pass for output row ``r`` starts with input row ``r+2``. The last two
 output rows come from two *virtual* passes that start ``T`` and ``2T`` cycles
 after the start of row ``H-1``, where ``T`` is the interval between the starts
-of rows ``H-2`` and ``H-1``. The interval counter saturates at 65,535 cycles,
-so rows further apart than that give virtual passes at 65,535 and 131,070
-cycles. Output word ``k`` of a real pass leaves ``L`` cycles after input word
+of rows ``H-2`` and ``H-1``. The interval counter saturates at 16,777,215
+cycles (0.21 s at 79 MHz), the longest row period for which the latency
+below holds. Rows further apart than that give virtual passes at 16,777,215
+and 33,554,430 cycles, so a virtual pass never starts inside a real row.
+Output word ``k`` of a real pass leaves ``L`` cycles after input word
 ``k`` of the row that drives it, and output word ``k`` of a virtual pass leaves
 ``L`` cycles after word ``k``'s cycle of the pass, where ``L``, the pipeline
 latency, is the same for every word. ``L`` is at most 17 cycles. With a steady
@@ -169,34 +171,43 @@ Malformed input
 Whatever the input does, the output keeps its format. Each case below sets a
 sticky status bit (see the interface document).
 
-================================= ============================================ ==================
-case                              outcome                                      status bit
-================================= ============================================ ==================
-``in_valid`` low inside a row     the row repeats its last received word in    ``VALID_GAP``
-                                  that cycle (word 0 cannot be missing)
-``in_sol`` inside a row (the      the new row is ignored and not timed; the    ``LINE_OVERLAP``
-previous row was short), with or  rest of the current row repeats its last
-without ``in_sof``                word received before the ``in_sol``; words
-                                  after the current row ends are stray words;
-                                  an ``in_sof`` there is lost, so later rows
-                                  join the current frame
-valid word outside a row without  discarded                                    ``STRAY_WORD``
-``in_sol`` (long row or missing
-start-of-line)
-``in_sol`` without ``in_sof``     the row is ignored; its words are then       ``STRAY_WORD``
-after the frame's ``H`` rows      stray words
-``in_sof`` before the frame's     the frame ends there; output rows whose      ``EARLY_FRAME``
-``H`` rows have arrived           pass has not started are not sent, and no
-                                  virtual pass is made
-first row accepted after row       both virtual passes are cancelled            ``SHORT_BLANKING``
-``H-1`` (of any frame) starts
-before the first virtual pass is
-due
-second row accepted after row     the second virtual pass is cancelled         ``SHORT_BLANKING``
-``H-1`` starts before the second
-virtual pass is due
-frame height under 2              taken as 2                                   ``HEIGHT_CLAMPED``
-================================= ============================================ ==================
++----------------------------------+---------------------------------------------+--------------------+
+| case                             | outcome                                     | status bit         |
++==================================+=============================================+====================+
+| ``in_valid`` low inside a row    | the row repeats its last received word in   | ``VALID_GAP``      |
+|                                  | that cycle (word 0 cannot be missing)       |                    |
++----------------------------------+---------------------------------------------+--------------------+
+| ``in_sol`` inside a row (the     | the new row is ignored and not timed; the   | ``LINE_OVERLAP``   |
+| previous row was short), with or | rest of the current row repeats its last    |                    |
+| without ``in_sof``               | word received before the ``in_sol``; words  |                    |
+|                                  | after the current row ends are stray words; |                    |
+|                                  | an ``in_sof`` there is lost, so later rows  |                    |
+|                                  | join the current frame                      |                    |
++----------------------------------+---------------------------------------------+--------------------+
+| valid word outside a row without | discarded                                   | ``STRAY_WORD``     |
+| ``in_sol`` (long row or missing  |                                             |                    |
+| start-of-line)                   |                                             |                    |
++----------------------------------+---------------------------------------------+--------------------+
+| ``in_sol`` without ``in_sof``    | the row is ignored; its words are then      | ``STRAY_WORD``     |
+| after the frame's ``H`` rows     | stray words                                 |                    |
++----------------------------------+---------------------------------------------+--------------------+
+| ``in_sof`` before the frame's    | the frame ends there; output rows whose     | ``EARLY_FRAME``    |
+| ``H`` rows have arrived          | pass has not started are not sent, and no   |                    |
+|                                  | virtual pass is made                        |                    |
++----------------------------------+---------------------------------------------+--------------------+
+| first row accepted after row     | both virtual passes are cancelled           | ``SHORT_BLANKING`` |
+| ``H-1`` (of any frame) starts    |                                             |                    |
+| before the first virtual pass is |                                             |                    |
+| due                              |                                             |                    |
++----------------------------------+---------------------------------------------+--------------------+
+| second row accepted after row    | the second virtual pass is cancelled        | ``SHORT_BLANKING`` |
+| ``H-1`` starts before the second |                                             |                    |
+| virtual pass is due, if the      |                                             |                    |
+| first row did not already cancel |                                             |                    |
+| both                             |                                             |                    |
++----------------------------------+---------------------------------------------+--------------------+
+| frame height under 2             | taken as 2                                  | ``HEIGHT_CLAMPED`` |
++----------------------------------+---------------------------------------------+--------------------+
 
 ``LINE_OVERLAP`` takes precedence over ``EARLY_FRAME``. A pass that has started
 always completes. Before the first ``in_sof`` after a pixel-domain reset the
@@ -353,25 +364,32 @@ the lane-0 detector (5.571 ns). Measured by ``eco/grade_timing.tcl`` on
 sign-off's parasitics of the base (``make grade-timing``, report
 ``build/eco100/timing/base.rpt``), by branch:
 
-================================= ========== ============= ======== ===========
-branch (gate)                     registers  gate input,   delay    registers,
-                                             ns            buffers  ns
-                                                           above
-================================= ========== ============= ======== ===========
-resampler stage 2                 352        2.598         0        4.05-4.17
-resampler stages 1 and 3,         84-360     2.88          0        4.19-4.42
-window, shift
-SRAM capture 1, 2, 6              24 each    2.98-3.24     0        3.92-4.16
-ungated registers                 713        (root)        --       4.22-4.50
-resampler coefficients            270        3.286         0        4.63-4.74
-detector stage 1 (both lanes)     47 each    3.53          4        4.43-4.48
-median stages 4-5, blend,         12-60      3.95-4.05     2        4.78-5.03
-output
-lane-1 median stages 2-3,         5-37       4.35-4.59     3-4      5.17-5.57
-detector stages 2-5 and
-settings, resampler stages 4-5,
-SRAM capture 7
-================================= ========== ============= ======== ===========
++---------------------------------+-----------+-------------+---------+------------+
+| branch (gate)                   | registers | gate input, | delay   | registers, |
+|                                 |           | ns          | buffers | ns         |
+|                                 |           |             | above   |            |
++=================================+===========+=============+=========+============+
+| resampler stage 2               | 352       | 2.598       | 0       | 4.05-4.17  |
++---------------------------------+-----------+-------------+---------+------------+
+| resampler stages 1 and 3,       | 84-360    | 2.88        | 0       | 4.19-4.42  |
+| window, shift                   |           |             |         |            |
++---------------------------------+-----------+-------------+---------+------------+
+| SRAM capture 1, 2, 6            | 24 each   | 2.98-3.24   | 0       | 3.92-4.16  |
++---------------------------------+-----------+-------------+---------+------------+
+| ungated registers               | 713       | (root)      | --      | 4.22-4.50  |
++---------------------------------+-----------+-------------+---------+------------+
+| resampler coefficients          | 270       | 3.286       | 0       | 4.63-4.74  |
++---------------------------------+-----------+-------------+---------+------------+
+| detector stage 1 (both lanes)   | 47 each   | 3.53        | 4       | 4.43-4.48  |
++---------------------------------+-----------+-------------+---------+------------+
+| median stages 4-5, blend,       | 12-60     | 3.95-4.05   | 2       | 4.78-5.03  |
+| output                          |           |             |         |            |
++---------------------------------+-----------+-------------+---------+------------+
+| lane-1 median stages 2-3,       | 5-37      | 4.35-4.59   | 3-4     | 5.17-5.57  |
+| detector stages 2-5 and         |           |             |         |            |
+| settings, resampler stages 4-5, |           |             |         |            |
+| SRAM capture 7                  |           |             |         |            |
++---------------------------------+-----------+-------------+---------+------------+
 
 The table gives the main branches; the report lists all 53 branches of the
 pixel clock. The large branches take 1.4 to 1.5 ns below their gate (three levels of buffers), the
@@ -423,18 +441,20 @@ database, with sign-off's parasitics for the base and the last round's own
 extraction for the ECO revisions), which also gives the worst path that
 carries functional data:
 
-=============== ===================== ============================== =====================
-revision        sign-off setup WNS    ``grade_timing``: worst path   ``grade_timing``:
-                (whole run)                                          worst functional path
-=============== ===================== ============================== =====================
-base, 12.658 ns +2.084 ns             +2.155 ns, ``scan_in[0]`` to   +2.259 ns, resampler
-                (``signoff_full``)    SCD of                         ``early_q``
-                                      ``regs/staging_coef[11][5]``
-82 MHz,         +1.492 ns             +1.570 ns, the same            +1.794 ns, resampler
-12.195 ns       (``signoff_eco``)                                    ``early_q``
-100 MHz,        +0.253 ns             +0.253 ns, resampler           +0.253 ns, the same
-10.000 ns       (``signoff_100``)     ``early_q``
-=============== ===================== ============================== =====================
++-----------------+--------------------+------------------------------+-----------------------+
+| revision        | sign-off setup WNS | ``grade_timing``: worst path | ``grade_timing``:     |
+|                 | (whole run)        |                              | worst functional path |
++=================+====================+==============================+=======================+
+| base, 12.658 ns | +2.084 ns          | +2.155 ns, ``scan_in[0]`` to | +2.259 ns, resampler  |
+|                 | (``signoff_full``) | SCD of                       | ``early_q``           |
+|                 |                    | ``regs/staging_coef[11][5]`` |                       |
++-----------------+--------------------+------------------------------+-----------------------+
+| 82 MHz,         | +1.492 ns          | +1.570 ns, the same          | +1.794 ns, resampler  |
+| 12.195 ns       | (``signoff_eco``)  |                              | ``early_q``           |
++-----------------+--------------------+------------------------------+-----------------------+
+| 100 MHz,        | +0.253 ns          | +0.253 ns, resampler         | +0.253 ns, the same   |
+| 10.000 ns       | (``signoff_100``)  | ``early_q``                  |                       |
++-----------------+--------------------+------------------------------+-----------------------+
 
 The base and 82 MHz figures are those of the release 1.1 build
 (runs/release_1_1.rst), which the release 1.2 build repeats
@@ -657,15 +677,16 @@ cross, the channel (363 x 3,163 um) and the column (310.5 um by the core's
 height), and no macro's read data pin is more than 1.63 mm (Manhattan)
 from the column's middle, against about 2 mm in the base.
 
-============ ======= ============ =================== ======================
-row          orient  slots, west  x of the west edges y of the lower edge
-                     to east
-============ ======= ============ =================== ======================
-south (left  ``R0``  0, 1 | 2, 3  50.14, 793.50 |     53.46 (top 470.00,
-half)                             1,787.10, 2,530.46  0.8 um above 68 x 6.9)
-north (right ``MX``  0, 1 | 2, 3  the same            833.16 (top 1,249.70,
-half)                                                 0.8 um above 181 x 6.9)
-============ ======= ============ =================== ======================
++--------------+--------+-------------+---------------------+-------------------------+
+| row          | orient | slots, west | x of the west edges | y of the lower edge     |
+|              |        | to east     |                     |                         |
++==============+========+=============+=====================+=========================+
+| south (left  | ``R0`` | 0, 1 | 2, 3 | 50.14, 793.50 |     | 53.46 (top 470.00,      |
+| half)        |        |             | 1,787.10, 2,530.46  | 0.8 um above 68 x 6.9)  |
++--------------+--------+-------------+---------------------+-------------------------+
+| north (right | ``MX`` | 0, 1 | 2, 3 | the same            | 833.16 (top 1,249.70,   |
+| half)        |        |             |                     | 0.8 um above 181 x 6.9) |
++--------------+--------+-------------+---------------------+-------------------------+
 
 The orientations are the base's, so each macro's read port (``dout1``,
 ``clk1``, ``addr1[1:0]``) faces the channel and its read-capture registers

@@ -150,20 +150,24 @@ without reaching the latest sinks.
 Where it stands
 ---------------
 
-=================== =========== =========== ===========
-figure              attempt 1   attempt 2   attempt 3
-=================== =========== =========== ===========
-placement           timing,     + routability + density
-                    0.5                     0.35
-placed WNS at ss    +2.214 ns   +2.337 ns   +2.058 ns
-pixel tree, placed  0.851 ns    0.818 ns    1.883 ns
-estimates
-global-route        1,994       1,775       1,411
-overflow
-detailed route      940 after   not run     not run
-                    8 passes,
-                    stopped
-=================== =========== =========== ===========
++---------------------+-------------+---------------+-------------+
+| figure              | attempt 1   | attempt 2     | attempt 3   |
++=====================+=============+===============+=============+
+| placement           | timing, 0.5 | \+ routability| \+ density  |
+|                     |             |               | 0.35        |
++---------------------+-------------+---------------+-------------+
+| placed WNS at ss    | +2.214 ns   | +2.337 ns     | +2.058 ns   |
++---------------------+-------------+---------------+-------------+
+| pixel tree, placed  | 0.851 ns    | 0.818 ns      | 1.883 ns    |
+| estimates           |             |               |             |
++---------------------+-------------+---------------+-------------+
+| global-route        | 1,994       | 1,775         | 1,411       |
+| overflow            |             |               |             |
++---------------------+-------------+---------------+-------------+
+| detailed route      | 940 after 8 | not run       | not run     |
+|                     | passes,     |               |             |
+|                     | stopped     |               |             |
++---------------------+-------------+---------------+-------------+
 
 None of the three placements routes. Each attempt cut the overflow by 10
 to 20%, far short of the base's 60, which its detailed route cleared. What

@@ -33,18 +33,21 @@ paths, with the clock latency at ss of their launch and capture registers
 and the skew between them (capture less launch, so that a negative skew
 works against setup):
 
-================================================ ========= ============= ==========
-path (launch to capture)                         slack, ns latencies, ns skew, ns
-================================================ ========= ============= ==========
-``scan_in[0]`` to ``regs/staging_coef[11][5]``   -0.503    port, 2.284   --
-SCD
-``scan_in[1]`` to                                -0.063    port, 2.324   --
-``regs/staging_hf_threshold[5]`` SCD
-resampler ``digit_q`` to ``early_q``, 8 paths    -0.399 to 4.65-4.74,    -0.490 to
-in both lanes                                    -0.010    4.10-4.16     -0.636
-``linebuf/window[170]``, ``window[158]`` to      -0.333 to 4.30-4.34,    +0.089 to
-detector ``imbalance_q``, 5 paths                -0.064    4.43-4.48     +0.138
-================================================ ========= ============= ==========
++------------------------------------------------+-----------+---------------+------------+
+| path (launch to capture)                       | slack, ns | latencies, ns | skew, ns   |
++================================================+===========+===============+============+
+| ``scan_in[0]`` to ``regs/staging_coef[11][5]`` | -0.503    | port, 2.284   | --         |
+| SCD                                            |           |               |            |
++------------------------------------------------+-----------+---------------+------------+
+| ``scan_in[1]`` to                              | -0.063    | port, 2.324   | --         |
+| ``regs/staging_hf_threshold[5]`` SCD           |           |               |            |
++------------------------------------------------+-----------+---------------+------------+
+| resampler ``digit_q`` to ``early_q``, 8 paths  | -0.399 to | 4.65-4.74,    | -0.490 to  |
+| in both lanes                                  | -0.010    | 4.10-4.16     | -0.636     |
++------------------------------------------------+-----------+---------------+------------+
+| ``linebuf/window[170]``, ``window[158]`` to    | -0.333 to | 4.30-4.34,    | +0.089 to  |
+| detector ``imbalance_q``, 5 paths              | -0.064    | 4.43-4.48     | +0.138     |
++------------------------------------------------+-----------+---------------+------------+
 
 Hold at ff and tt, slew, capacitance and fanout are met at 10.000 ns.
 

@@ -31,7 +31,7 @@ port-skew repair holds each clock to 70% of its own limit and never moves
 a clock pin to a driver more than 300 um away.
 
 =================================  =================  =================
-                                   placement 18:28    placement 18:52
+figure                             placement 18:28    placement 18:52
 =================================  =================  =================
 worst SRAM clock pin slew (slow)   4.10 ns            see the final run
 slew violations at global route    574                see the final run
