@@ -473,11 +473,12 @@ Size
 
 The planned size is about 25,400 cells with ``TAPS = 9``, from the first
 synthesis, and the sign-off ceiling is 51,000 cells, twice that. ORFS
-synthesis gives 25,371 cells (25,363 standard cells and the eight SRAMs).
+synthesis gives 25,780 cells (25,772 standard cells and the eight SRAMs).
 Nine is the largest tap count, so ``TAPS`` stays at 9, and no cell is added
-to reach a size. The count depends on the synthesis settings: the stock
-settings gave 21,499 cells, and an empty adder map with ``-noabc`` gave 45,148
-for less than a nanosecond of gain on a pipeline with 4.5 ns of slack. Scan
+to reach a size. The count depends on the synthesis settings: on an earlier
+RTL the stock settings gave 21,499 cells, and an empty adder map with
+``-noabc`` gave 45,148 for less than a nanosecond of gain on a pipeline with
+4.5 ns of slack (runs/synthesis_and_placement.rst). Scan
 flops, the clock tree, repair buffers and tap cells are added in layout.
 
 Floorplan
@@ -521,9 +522,11 @@ registers by the east edge. Signals use met1 to met4.
 RTL freeze and outline
 ----------------------
 
-The RTL in ``rtl/`` is frozen as it stands at commit e2f586b, unchanged
-since commit cf684cb. A later change to it needs a reason from a report, a
-review row or a failing test, named in its commit message.
+The RTL in ``rtl/`` is frozen as it stands at commit 311fc5f, which sizes
+the row-period counter for the longest row period of Frame rules (review
+row C-2, test ``long_period``). A later change to it needs a reason from a
+report, a review row or a failing test, named in its commit message, and a
+new layout of the base on this outline.
 
 The routed database of the run of 00:10 (runs/final_signoff.rst) holds
 2,731,264 um2 of standard cells, taps and macros, 47.1% of the present core

@@ -2,8 +2,8 @@
 
 # Repair round 1's result on its own extraction, with eco/grade_round.tcl
 # and no clock delays. Round 1's extraction shows what its placement
-# estimates missed: a net of 350 um that it rerouted reads 0.60 ns of slew
-# against the 0.5 ns limit.
+# estimates missed: on the release 1.2 base a net of 350 um that it
+# rerouted read 0.60 ns of slew against the 0.5 ns limit (runs/eco_100.rst).
 set input build/eco100/round_1/eldorado_bac_100.odb
 set parasitics build/eco100/round_1/eldorado_bac_100_parasitics
 set sdc build/eco100/eldorado_bac_100.sdc
