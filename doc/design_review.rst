@@ -82,13 +82,16 @@ C-1   With a row period of 3,000 cycles, a frame   high     Cancellation counts 
       then read overwritten rows and overlapped
       the following frame's first pass.
 C-2   A row interval beyond the range of the       medium   The 24-bit interval counter saturates at     ``long_interval``,
-      row-period counter wrapped it and started a           16,777,215 cycles, the longest row period    ``long_period``
-      virtual pass inside a real one.                       for which the latency holds, and the
-                                                            specification states the outcome of a
+      row-period counter wrapped it and started a           16,777,215 cycles, the longest row period    ``long_period``,
+      virtual pass inside a real one.                       for which the latency holds, and the         saturation test of
+                                                            specification states the outcome of a        ``make own-final``
                                                             longer interval. The bench times every
                                                             output row at periods of 65,540 and 70,000
-                                                            cycles; the saturation itself, which takes
-                                                            33.6 million cycles, is not simulated.
+                                                            cycles. The saturation, 33.6 million
+                                                            cycles, runs in
+                                                            ``tests/row_period_saturation.sh``
+                                                            (``+test=saturation``), not in sign-off's
+                                                            bench.
 C-3   ``in_sof`` inside a row matched both         medium   ``LINE_OVERLAP`` takes precedence; the       ``malformed``
       ``LINE_OVERLAP`` and ``EARLY_FRAME``.                 frame start is lost.
 C-4   An ignored row's own timing, and whether     medium   An ignored row is not timed, and its words   ``malformed``
