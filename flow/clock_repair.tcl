@@ -27,6 +27,9 @@ proc move_trunk_sinks {} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[is_clock_buffer $inst]} {
+        # A port-skew delay buffer delays its one port register and is no
+        # leaf: sinks moved onto it would share a clkbuf_1 and its delay
+        if {[string match port_skew_delay_* [$inst getName]]} continue
         set output [[$inst findITerm X] getNet]
         if {$output eq "NULL"} continue
         set drives_registers 0
