@@ -1,10 +1,11 @@
 # Eldorado-BAC speed-grade repair, functional mode
 #
-# The functional repair of eco/repair.tcl with two more steps: delay cells
-# put ahead of named clock gates, which move a gated clock branch later
-# where its registers capture too early (useful skew), and a second pass
-# of repair_design after the setup repair, whose resizing can load a long
-# net past the slew limit. The 82 MHz round keeps eco/repair.tcl
+# The functional repair of eco/repair.tcl with three more steps: delay
+# cells put ahead of named clock gates, which move a gated clock branch
+# later where its registers capture too early (useful skew), functional
+# loads taken off named shift-mode hold delay cells, and a second pass of
+# repair_design after the setup repair, whose resizing can load a long net
+# past the slew limit. The 82 MHz round keeps eco/repair.tcl
 # unchanged, since its content stamp hashes it.
 
 source flow/eco_session.tcl
@@ -88,6 +89,30 @@ foreach entry [eco_setting clock_delays {}] {
   }
   $net setSigType CLOCK
   puts "eco: $cell [$skew_cell getName] ahead of $gate/CLK, latency at the pin from $was ns to [gate_latency $gate] ns"
+}
+
+# Take named functional loads off a shift-mode hold delay cell: each entry
+# is a load pin and a delay cell behind whose output the pin now lies, and
+# the pin is moved to the net at the cell's input. The base's shift-mode
+# hold repair puts such a cell on a register's output when the scan input
+# of the next register in the chain needs it, and the functional loads
+# behind the cell then carry its delay too. The hold repairs that follow
+# time the moved pins again.
+foreach entry [eco_setting hold_bypass {}] {
+  lassign $entry pin_name cell_name
+  set pin [get_pins -quiet $pin_name]
+  set cell [get_cells -quiet $cell_name]
+  if {$pin eq "" || $cell eq ""} { utl::error FLW 88 "hold bypass: $pin_name or $cell_name is not in the design" }
+  set cell_inst [sta::sta_to_db_inst $cell]
+  if {![string match *dlygate* [[$cell_inst getMaster] getName]]} {
+    utl::error FLW 89 "hold bypass: $cell_name is a [[$cell_inst getMaster] getName], not a delay cell"
+  }
+  set source_net [[$cell_inst findITerm A] getNet]
+  set iterm [sta::sta_to_db_pin $pin]
+  set was [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $source_net
+  puts "eco: $pin_name moved from net $was to net [$source_net getName], ahead of $cell_name"
 }
 
 # Repair slew and capacitance until a pass leaves no fewer violations

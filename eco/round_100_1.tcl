@@ -9,26 +9,23 @@ set output build/eco100/round_1/eldorado_bac_100
 set clock_slew 0
 set scan_held 1
 
-# Useful skew at the cause of the resampler's misses. On the release 1.2
-# base at ss the stage-2 gate (352 registers, among them every early_q
-# register) took its clock 2.598 ns after the pin, and its registers
-# captured 0.49 to 0.64 ns before the coefficient branch that launches
-# into them. A delay cell ahead of the gate moves the branch 0.362 ns
-# later at ss and 0.131 ns at ff; there, paths out of the branch kept at
-# least 1.354 ns of setup slack, and hold into it had at least 0.179 ns at
-# ff (runs/eco_100.rst).
-#
-# On the same base the lane-0 detector's imbalance registers missed by up
-# to 0.333 ns on a path of 21 cells from the window, and repair_timing
-# stopped at +0.146 ns on it with skew at the resampler alone. Its stage-1
-# gate gets a clock buffer, 0.241 ns later at ss and 0.089 ns at ff; paths
-# out of that branch kept at least 1.254 ns, and hold into it had at least
-# 0.120 ns at ff. The tree's figures on each new base are in its run
-# record, and the round's figures and sign-off judge the delays there.
-set clock_delays {
-  {resampler/gate[2].stage_gate/gate_cell sky130_fd_sc_hd__clkdlybuf4s15_1}
-  {g_lane[0].detector/gate[1].stage_gate/gate_cell sky130_fd_sc_hd__clkbuf_4}
+# The base's worst path at 10.000 ns runs from the lane-0 detector's
+# vertical_q[14] to hf_excess_q[14] (-0.645 ns at ss before the base's
+# clock-net mend, runs/release_1_4.rst). Its first cell is hold14712, a
+# dlygate4sd3_1 of 1.136 ns at ss that the base's shift-mode hold repair
+# put on the register's output for the scan input of
+# hf_threshold_held[9], which load_slew13831 drives; every functional load
+# lies behind it too. place11436, the buffer that leads to them, is moved
+# to the register's own net, so the functional paths lose the delay cell
+# and the scan input keeps it.
+set hold_bypass {
+  {g_lane[0].detector/place11436/A hold14712}
 }
+
+# No clock delays: the resampler's early_q paths, which the grade's
+# earlier base delayed the stage-2 branch for, meet 10.000 ns here
+# (+0.200 ns at ss), and the repair's setup margin covers them.
+set clock_delays {}
 
 # Setup margin: on the release 1.2 base the first attempt's repair read
 # +0.104 ns on its estimates, its own extraction -0.005 ns (0.109 ns lost
