@@ -35,6 +35,28 @@ for {set pass 1} {$pass <= $eco_design_passes} {incr pass} {
   if {[tcl::mathop::+ {*}$count] == 0 || [tcl::mathop::+ {*}$count] >= [tcl::mathop::+ {*}$previous]} break
 }
 
+# Buffer each named net beside its driver, all its loads behind the new
+# cell: for a net whose route detours round a crowded area, which the
+# placement estimates of repair_design can't see, so that it leaves the
+# net over the slew limit on the extracted wires however often it runs
+set index 0
+foreach entry [eco_setting driver_buffers {}] {
+  lassign $entry pin_name cell
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    utl::error FLW 90 "driver buffer: $pin_name is not an output pin of the design"
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  set was [get_property $pin slew_max]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  incr index
+  insert_buffer -buffer_cell $cell -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_driver_$index -net_name eco_driver_net_$index
+  puts [format "eco: %s beside %s for its %d loads, slew at the pin %.3f ns on the input's parasitics" \
+    $cell $pin_name [llength $loads] $was]
+}
+
 # Repair setup, then hold
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin

@@ -15,3 +15,12 @@ set clock_slew 0
 # nets of 700 to 830 um between buffers reached 0.62 ns of slew at ss once
 # routed. Wires between buffers are held to 500 um.
 set max_wire_length 500
+
+# repair_design left the net of resampler/lane_path[1].digit_q[41] at
+# 0.518 ns of slew at ss on sign-off's parasitics of the 24-bit base (six
+# pins over 0.5 ns, runs/release_1_4.rst): its sdfxtp_4 drives 0.113 pF,
+# 0.103 pF of it wire, to loads within 120 um, since the route detours.
+# A buf_8 beside the register takes the five loads.
+set driver_buffers {
+  {{resampler/lane_path[1].digit_q[41]$_DFF_P_/Q} sky130_fd_sc_hd__buf_8}
+}
