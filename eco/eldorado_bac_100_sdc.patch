@@ -21,7 +21,7 @@ the patched file).
  create_clock -name cfg_clk -period 50.0 [get_ports cfg_clk]
  set_clock_uncertainty -setup 0.37 [all_clocks]
  set_clock_uncertainty -hold 0.05 [all_clocks]
-@@ -67,14 +67,30 @@
+@@ -67,14 +67,31 @@
  # Both resets are asserted asynchronously and released through a two-stage
  # synchronizer of their own domain, so each pin is bounded to one pixel
  # period with no clock edge to meet and no hold check.
@@ -50,8 +50,9 @@ the patched file).
 +# times them, and since the ports' budgets count from the pixel clock's
 +# mean arrival while the crossing bound above leaves out the configuration
 +# clock's latency, each would have to reach its register, 1.3 mm and
-+# 0.9 mm from the pin, in about 0.8 ns. Each is bounded instead to one
-+# period of the configuration clock, its register's own. The shift mode
-+# times both paths at 25 MHz with the scan budgets.
-+set_max_delay 50.0 -ignore_clock_latency -from [get_ports {scan_in[0]}] -to [get_pins {regs/staging_coef[11][5]$_SDFFCE_PN0P_/SCD}]
-+set_max_delay 50.0 -ignore_clock_latency -from [get_ports {scan_in[1]}] -to [get_pins {regs/staging_hf_threshold[5]$_SDFFE_PP1P_/SCD}]
++# 0.9 mm from the pin, in about 0.8 ns. Each port's one path is bounded
++# instead to one period of the configuration clock, its register's own,
++# whichever register the stitching puts first. The shift mode times both
++# at 25 MHz with the scan budgets.
++set_max_delay 50.0 -ignore_clock_latency -from [get_ports {scan_in[0]}]
++set_max_delay 50.0 -ignore_clock_latency -from [get_ports {scan_in[1]}]
