@@ -45,13 +45,13 @@ min = 14
 figure = "bench_max_pipeline_latency_cycles"
 max = 14
 
-# Cells touched, as a percentage of the base database's 35,773 standard
-# cells: the final database of the release build (runs/release_1_0.rst)
+# Cells touched, as a percentage of the base database's 36,148 standard
+# cells: the final database of the 24-bit base (runs/release_1_4.rst)
 # without its SRAMs and its physical-only cells (fill, decap, tap and
 # antenna diode cells), which the four [frozen] figures leave out too.
 [[goal]]
 figure = "eco_touched_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 35773"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 36148"
 max = 4.0
 
 # The entries below repeat those of signoff/eldorado_bac.toml, and a change
