@@ -175,10 +175,10 @@ G-11  ``[frozen]`` holds neither the met4 power    low      No change. met4 carr
       stripes nor the SRAM places directly.                 the rounds edit; the rounds edit no special  grid and macros
                                                             net, and a moved SRAM or stripe breaks the   checks
                                                             grid check through the held via4 cuts.
-G-12  The count of 35,773 cites release 1.0 while  low      The base of releases 1.0 and 1.1 is one      ``signoff_100``
-      the figures come from later builds; a                 database; a cell both resized and moved      frozen check
-      resized and moved cell may count twice.               counts under both, as the frozen check
-                                                            counts it.
+G-12  The count of 35,773 cites release 1.0 while  low      The count names the build of its base        ``signoff_100``
+      the figures come from later builds; a                 (36,148 since release 1.4); a cell both      frozen check
+      resized and moved cell may count twice.               resized and moved counts under both, as the
+                                                            frozen check counts it.
 G-13  The mean latency reads 4.467 ns in one place low      Each figure names the script that made it.   none needed
       and 4.466 ns in another.
 ===== ============================================ ======== ============================================ ====================

@@ -15,21 +15,20 @@ revision is the base after ECO round 1 (``eco/round_1.tcl``), which may only
 resize, buffer, clone or move standard cells; its registers, pins, SRAMs,
 power grid and outline are those of the base, so you can exchange the
 revisions in the floorplan of the chip. The base already meets 12.195 ns at
-every corner, so the round repairs only what its margins ask for. It adds 66
-buffers (58 for slew and long wires, 8 for hold at ff) and 4 antenna
-diodes, resizes 12 cells and removes none. Six of the resized cells moved,
-so sign-off's frozen check counts 84 of the 35,773 standard cells touched
-(0.23%).
+every corner, so the round repairs only what its margins ask for. It adds 67
+cells (62 buffers for slew and long wires, 4 for hold among them) and 9
+antenna diodes, resizes 20 cells and removes none. Nine cells moved, so
+sign-off's frozen check counts 96 of the 36,148 standard cells touched
+(0.27%).
 
 The 100 MHz speed grade is the base after two rounds of its own
 (``eco/round_100_1.tcl`` and ``eco/round_100_2.tcl``) under the same rules.
-Its first round puts a clock delay cell ahead of each of two clock gates
-(the resampler's stage 2 and the lane-0 detector's stage 1), so those
-branches' registers are clocked 0.36 ns and 0.24 ns later at ss. The two
-rounds add 92 cells (63 buffers for slew and long wires, 9 setup buffers,
-18 hold delay cells and the 2 clock delay cells) and 5 antenna diodes,
-resize 44 cells and remove none. With 18 cells moved, sign-off's frozen
-check counts 154 of the 35,773 standard cells touched (0.43%).
+Its first round drives the functional loads of the lane-0 detector's
+``vertical_q[14]`` from the register itself instead of from behind the
+shift-mode hold delay cell that its scan neighbour needs, and puts no
+clock delay in. The two rounds add 81 cells and 9 antenna diodes,
+resize 27 cells and remove none; sign-off's frozen check counts
+119 of the 36,148 standard cells touched (0.33%).
 
 Each ECO revision's functional SDC has its own pixel period (12.195 ns and
 10.000 ns) and every bound that follows from the period with it; the
@@ -66,11 +65,11 @@ scan ports from the shift SDC. The SRAMs have typical views only: every path
 through an SRAM, at every corner, is an estimate that rests on the typical
 model with 10% of derate each way. The LEF carries no antenna values.
 
-The block draws 83.0 mW on the bench's workload at ss (84.5 mW at 82 MHz
-and 93.7 mW at 100 MHz), and its static IR drop from the met5 pins at its
-west and east edges is 0.68% of the supply on the worse rail (10.9 mV;
-0.70% and 11.2 mV at 82 MHz, 0.81% and 13.0 mV at 100 MHz), against a 2.5%
-limit (whole sign-off runs of runs/release_1_2.rst). Your grid's drop to those pins adds to it, so leave
+The block draws 83.0 mW on the bench's workload at ss (84.6 mW at 82 MHz
+and 93.8 mW at 100 MHz), and its static IR drop from the met5 pins at its
+west and east edges is 0.69% of the supply on the worse rail (11.0 mV;
+0.70% (11.3 mV) at 82 MHz, 0.82% (13.1 mV) at 100 MHz), against a 2.5%
+limit (whole sign-off runs of runs/release_1_4.rst). Your grid's drop to those pins adds to it, so leave
 the block that share of your own budget. Both figures are estimates, since
 the SRAMs' power comes from their typical view. Fill the block's area with
 your own metal fill; the block's GDS holds fill cells only.
@@ -81,14 +80,14 @@ registers, which the top must allow for:
 ==================== ========= ========= =========
 clock                ss        tt        ff
 ==================== ========= ========= =========
-``pix_clk``          4.47 ns   2.53 ns   1.68 ns
-``pix_clk``, 100 MHz 4.50 ns   2.55 ns   1.69 ns
-``cfg_clk``          2.27 ns   1.28 ns   0.86 ns
+``pix_clk``          4.49 ns   2.54 ns   1.69 ns
+``cfg_clk``          2.22 ns   1.25 ns   0.84 ns
 ==================== ========= ========= =========
 
-These arrivals are the same in the base and the 82 MHz revision and in both
-modes. The 100 MHz revision's clock delay cells move the pixel clock's mean
-arrival by up to 0.04 ns.
+These arrivals are the same in all three revisions, within 0.003 ns, and
+in both modes (ss and ff over all registers by ``make capture-timing``, tt
+over the port registers by sign-off's clocks check); no round adds a clock
+cell.
 
 Compact derivative
 ------------------
@@ -192,11 +191,12 @@ flop.
 Capture with ``scan_mode`` at 1 and ``scan_en`` at 0. A capture pulse that
 both clocks share is timed inside each clock and from ``pix_clk`` to
 ``cfg_clk``, but not from ``cfg_clk`` to ``pix_clk``: the pixel tree is
-2.19 ns slower than the configuration tree at ss (0.83 ns at ff), so 417
-pixel-domain flops that take configuration data miss hold by up to 1.5 ns.
+2.27 ns slower than the configuration tree at ss (0.85 ns at ff), so 417
+pixel-domain flops that take configuration data miss hold by up to 1.6 ns
+(416 of them at ss, all 417 at ff).
 Mask those flops in a shared-pulse capture, or pulse one clock per capture
 cycle. ``make capture-timing`` writes the endpoints to
 ``build/capture/base.rpt``, ``eco.rpt`` and ``grade_100.rpt`` (figures of
-the released base, with sign-off's parasitics; the specification, Clocks
+the release 1.4 base, with sign-off's parasitics; the specification, Clocks
 and modes). The three revisions have the same 417 endpoints, so one mask
 serves them all.

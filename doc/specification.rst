@@ -322,21 +322,22 @@ ends on the first stage of a synchronizer.
 
 Scan capture runs with ``scan_mode`` at 1 and ``scan_en`` at 0, both clocks
 on the tester's one waveform. The two trees don't match: at ss the pixel
-clock reaches its registers 4.467 ns after its pin on average and the
-configuration clock 2.274 ns after its own, 2.19 ns earlier (0.83 ns at ff).
+clock reaches its registers 4.491 ns after its pin on average and the
+configuration clock 2.219 ns after its own, 2.27 ns earlier (0.85 ns at ff).
 Which capture paths are timed, measured by ``make capture-timing``
 (``scripts/capture_timing.tcl``, ``flow/eldorado_bac_capture.sdc``) on the
-released base with sign-off's parasitics:
+base with sign-off's parasitics (runs/release_1_4.rst):
 
 =========================== ================================ ===========================
 capture path                timing                           test program
 =========================== ================================ ===========================
-inside ``pix_clk``          timed; hold +0.038 ns at ff      shared pulse
-inside ``cfg_clk``          timed; hold +0.073 ns at ff      shared pulse
-``pix_clk`` to ``cfg_clk``  timed; hold +0.864 ns at ff,     shared pulse
-                            setup +25.3 ns at ss
-``cfg_clk`` to ``pix_clk``  misses hold at 417 endpoints,    mask these endpoints, or
-                            -1.496 ns at ss, -0.665 ns at ff pulse one clock a cycle
+inside ``pix_clk``          timed; hold +0.017 ns at ff      shared pulse
+inside ``cfg_clk``          timed; hold +0.149 ns at ff      shared pulse
+``pix_clk`` to ``cfg_clk``  timed; hold +0.901 ns at ff,     shared pulse
+                            setup +25.5 ns at ss
+``cfg_clk`` to ``pix_clk``  misses hold at 417 endpoints at  mask these endpoints, or
+                            ff (416 at ss), -1.599 ns at ss, pulse one clock a cycle
+                            -0.703 ns at ff
 =========================== ================================ ===========================
 
 The functional mode also times hold inside each clock on the same trees. No
@@ -353,68 +354,60 @@ Spread of the pixel tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree builder takes each clock gate as one sink of the pixel tree and
-builds a tree of its own below it. In the released base at ss, the pixel
-clock reaches its 3,409 registers 4.466 ns after its pin on average (4.467
-ns over 3,417 sinks in the reading of ``make capture-timing``), from
-3.735 ns to 5.571 ns. The earliest sinks are the SRAMs of macros 0 and 4, at
-the west end of the south and north rows, whose clock pins are active on the
-falling edge in their Liberty; the earliest flip-flops are the read-capture
-registers of macros 1 and 2 (3.92 ns). The latest is ``gi_shift_q[3]`` of
-the lane-0 detector (5.571 ns). Measured by ``eco/grade_timing.tcl`` on
-sign-off's parasitics of the base (``make grade-timing``, report
-``build/eco100/timing/base.rpt``), by branch:
+builds a tree of its own below it. In the base at ss, the pixel clock
+reaches its 3,433 registers and SRAM clock pins 4.491 ns after its pin on
+average, from 3.712 ns to 5.236 ns. The earliest sinks are the SRAMs of
+macros 0 and 4, at the west end of the south and north rows, whose clock
+pins are active on the falling edge in their Liberty; the earliest
+flip-flops are the read-capture registers of macros 1 and 2 (3.87 to
+3.90 ns). The latest are the lane-1 median's stages 2 and 3 and the
+read-capture registers of macro 7 (up to 5.236 ns). Measured by
+``eco/grade_timing.tcl`` on sign-off's parasitics of the base (``make
+grade-timing``, report ``build/eco100/timing/base.rpt``), by branch:
 
 +---------------------------------+-----------+-------------+---------+------------+
 | branch (gate)                   | registers | gate input, | delay   | registers, |
 |                                 |           | ns          | buffers | ns         |
 |                                 |           |             | above   |            |
 +=================================+===========+=============+=========+============+
-| resampler stage 2               | 352       | 2.598       | 0       | 4.05-4.17  |
+| SRAM capture 1, 2               | 24 each   | 2.95-2.96   | 0       | 3.87-3.90  |
 +---------------------------------+-----------+-------------+---------+------------+
-| resampler stages 1 and 3,       | 84-360    | 2.88        | 0       | 4.19-4.42  |
-| window, shift                   |           |             |         |            |
+| resampler coefficients          | 270       | 2.784       | 0       | 4.11-4.33  |
 +---------------------------------+-----------+-------------+---------+------------+
-| SRAM capture 1, 2, 6            | 24 each   | 2.98-3.24   | 0       | 3.92-4.16  |
+| lane-0 median stages 1-4, SRAM  | 24-60     | 3.30-3.44   | 0-1     | 4.15-4.37  |
+| capture 0, 3, 4, 6, input       |           |             |         |            |
 +---------------------------------+-----------+-------------+---------+------------+
-| ungated registers               | 713       | (root)      | --      | 4.22-4.50  |
+| ungated registers               | 737       | (root)      | --      | 4.27-4.48  |
 +---------------------------------+-----------+-------------+---------+------------+
-| resampler coefficients          | 270       | 3.286       | 0       | 4.63-4.74  |
+| resampler stages 1-3, window,   | 84-360    | 3.02-3.09   | 1       | 4.35-4.63  |
+| shift                           |           |             |         |            |
 +---------------------------------+-----------+-------------+---------+------------+
-| detector stage 1 (both lanes)   | 47 each   | 3.53        | 4       | 4.43-4.48  |
+| detector stage 1 (both lanes)   | 47 each   | 3.81        | 4       | 4.70-4.75  |
 +---------------------------------+-----------+-------------+---------+------------+
-| median stages 4-5, blend,       | 12-60     | 3.95-4.05   | 2       | 4.78-5.03  |
-| output                          |           |             |         |            |
+| blend, output, median stage 5   | 12-60     | 3.70-3.88   | 3       | 4.54-4.88  |
 +---------------------------------+-----------+-------------+---------+------------+
-| lane-1 median stages 2-3,       | 5-37      | 4.35-4.59   | 3-4     | 5.17-5.57  |
-| detector stages 2-5 and         |           |             |         |            |
-| settings, resampler stages 4-5, |           |             |         |            |
-| SRAM capture 7                  |           |             |         |            |
+| detector stages 2-5 and         | 5-37      | 4.01-4.10   | 3-4     | 4.81-5.19  |
+| settings, resampler stages 4-5  |           |             |         |            |
++---------------------------------+-----------+-------------+---------+------------+
+| lane-1 median stages 2-4, SRAM  | 24-36     | 4.32        | 4       | 5.19-5.24  |
+| capture 7                       |           |             |         |            |
 +---------------------------------+-----------+-------------+---------+------------+
 
 The table gives the main branches; the report lists all 53 branches of the
-pixel clock. The large branches take 1.4 to 1.5 ns below their gate (three levels of buffers), the
-small ones 0.8 to 1.1 ns (two levels). To balance them, the tree builder
-put the gates at different depths of the pixel tree and added 2 to 4 delay
-buffers (``delaybuf_*``) above the gates of the small branches. The gate
-inputs so spread over 2.0 ns while the branches below them differ by 0.3 to
-0.7 ns, and the small branches end about 1.1 ns after the large ones. The
-latest registers, in the detectors and the last resampler and median
-stages, lie in the eastern part of the channel (x from 2,420 to 3,075 um);
-the earliest flip-flops, the read-capture registers of macros 1 and 2, lie
-along the read ports of the south macro row (x from 937 to 1,970 um), and
-the earliest sinks of all, the SRAMs of macros 0 and 4, at the west end.
-The port registers lie within 0.405 ns of the mean, which sign-off's
-check of port registers bounds. The configuration tree spreads over
-0.37 ns (2.010 to 2.384 ns).
+pixel clock. The large branches take about 1.3 to 1.5 ns below their gate
+(three levels of buffers), the small ones 0.8 to 0.9 ns (two levels). To
+balance them, the tree builder put the gates at different depths of the
+pixel tree and added up to 4 delay buffers (``delaybuf_*``) above the
+gates of the small branches, so the gate inputs spread over 1.5 ns and the
+registers end 1.5 ns apart. The port registers lie within 0.340 ns of the
+mean, which sign-off's check of port registers bounds. The configuration
+tree spreads over 0.35 ns (2.011 to 2.364 ns).
 
-At 100 MHz the skew works against the resampler's paths from the
-coefficient branch to the stage-2 branch (capture 0.49 to 0.64 ns earlier
-than launch), and for the detector's paths from the window (0.09 to 0.14 ns
-later); runs/eco_100.rst lists each failing path with its skew. In the
-100 MHz revision a delay cell ahead of the resampler's stage-2 gate and
-one ahead of the lane-0 detector's stage-1 gate move those two branches
-0.36 ns and 0.24 ns later at ss (Timing ECO), and the pixel clock's mean
-arrival moves to 4.505 ns.
+At 100 MHz the worst functional path, from the lane-0 detector's stage-1
+branch to its hf_excess_q registers, has the skew on its side (capture 0.35 ns
+later than launch) and misses by the delay cell on its launching
+register's output (see Timing budgets); the 100 MHz revision puts no clock
+delay in.
 
 Timing budgets
 --------------
@@ -436,37 +429,30 @@ A full adder or a mux4 takes about 1.2 ns at the slow corner, so a stage holds
 about eight such levels once the scan mux and the clock gate are counted.
 
 Measured setup margins at ss, each from the whole sign-off run of its
-revision and from ``eco/grade_timing.tcl`` (OpenROAD's timer on the same
-database, with sign-off's parasitics for the base and the last round's own
-extraction for the ECO revisions), which also gives the worst path that
-carries functional data:
+revision in the release 1.4 build (runs/release_1_4.rst), with the worst
+path that sign-off names:
 
-+-----------------+--------------------+------------------------------+-----------------------+
-| revision        | sign-off setup WNS | ``grade_timing``: worst path | ``grade_timing``:     |
-|                 | (whole run)        |                              | worst functional path |
-+=================+====================+==============================+=======================+
-| base, 12.658 ns | +2.084 ns          | +2.155 ns, ``scan_in[0]`` to | +2.259 ns, resampler  |
-|                 | (``signoff_full``) | SCD of                       | ``early_q``           |
-|                 |                    | ``regs/staging_coef[11][5]`` |                       |
-+-----------------+--------------------+------------------------------+-----------------------+
-| 82 MHz,         | +1.492 ns          | +1.570 ns, the same          | +1.794 ns, resampler  |
-| 12.195 ns       | (``signoff_eco``)  |                              | ``early_q``           |
-+-----------------+--------------------+------------------------------+-----------------------+
-| 100 MHz,        | +0.253 ns          | +0.253 ns, resampler         | +0.253 ns, the same   |
-| 10.000 ns       | (``signoff_100``)  | ``early_q``                  |                       |
-+-----------------+--------------------+------------------------------+-----------------------+
++-----------------+--------------------+-----------------------------------------+
+| revision        | sign-off setup WNS | worst path                              |
+|                 | (whole run)        |                                         |
++=================+====================+=========================================+
+| base, 12.658 ns | +2.013 ns          | lane-0 detector ``vertical_q[14]`` to   |
+|                 | (``signoff_full``) | ``hf_excess_q[14]``                     |
++-----------------+--------------------+-----------------------------------------+
+| 82 MHz,         | +1.551 ns          | the same                                |
+| 12.195 ns       | (``signoff_eco``)  |                                         |
++-----------------+--------------------+-----------------------------------------+
+| 100 MHz,        | +0.281 ns          | ``linebuf/window[184]`` to the lane-0   |
+| 10.000 ns       | (``signoff_100``)  | detector's ``imbalance_q[10]``          |
++-----------------+--------------------+-----------------------------------------+
 
-The base and 82 MHz figures are those of the release 1.1 build
-(runs/release_1_1.rst), which the release 1.2 build repeats
-(runs/release_1_2.rst); the 100 MHz figures are the release 1.2 build's.
-
-The base was not closed to a set margin. The 82 MHz round needed no setup
-repair (runs/eco_82.rst); at 100 MHz the base misses by 0.399 ns on
-functional paths, and the grade's rounds close it with useful skew and
-sizing (runs/eco_100.rst). In the base and the 82 MHz revision the worst
-setup path is the scan input path, which carries no data in the ``func``
-mode and meets the pixel-period bound there; the 100 MHz SDC bounds it and
-its twin from ``scan_in[1]`` to one configuration period (see Timing ECO).
+The base was not closed to a set margin. Its worst path starts with a
+shift-mode hold delay cell of 1.136 ns at ss that every functional load
+of ``vertical_q[14]`` lies behind. The 82 MHz round needed no setup
+repair; at 100 MHz the base misses by 0.645 ns, and the grade's first
+round takes the functional loads off that cell and repairs the rest by
+sizing and buffering (see Timing ECO). The 100 MHz SDC bounds the two
+scan-input paths to one configuration period (see Timing ECO).
 
 Size
 ----
@@ -564,12 +550,13 @@ Round 1 runs on the base's final database with these margins:
 =============== ========= ====================================================
 margin          value     reason
 =============== ========= ====================================================
-setup           0.10 ns   the round reads 71 ps more setup slack at ss than
-                          sign-off on the same database and parasitics
+setup           0.10 ns   on the release 1.0 base the round read 71 ps more
+                          setup slack at ss than sign-off on the same
+                          database and parasitics
 hold            0.05 ns   new delay cells are timed on placement estimates
                           until they are routed
-slew            20%       estimates read a 705 um net at 0.263 ns that the
-                          extraction reads at 0.617 ns
+slew            20%       on an earlier base estimates read a 705 um net at
+                          0.263 ns that the extraction read at 0.617 ns
 capacitance     10%       with wires held to 500 um, as in the base's second
                           round, which left no miss at sign-off
 =============== ========= ====================================================
@@ -577,14 +564,14 @@ capacitance     10%       with wires held to 500 um, as in the base's second
 The rounds together may touch at most 4% of the base's standard-cell
 instances. Standard-cell instances are counted without the SRAMs and
 without physical-only cells (fill, decap, tap and antenna diode cells),
-which have no logic function. The base's final database holds 35,773 of
-them, so the budget is 1,430 instances. Sign-off's ``[frozen]`` check counts
+which have no logic function. The base's final database holds 36,148 of
+them, so the budget is 1,445 instances. Sign-off's ``[frozen]`` check counts
 the cells added, removed, resized and moved by the same rule, and a moved
 cell is any cell of the base whose place or orientation changed, resized or
 not.
 
 The 100 MHz revision is a speed grade made from the same base by the same
-rules, with its own rounds, under the same budget of 1,430 instances
+rules, with its own rounds, under the same budget of 1,445 instances
 counted against the base. Its functional constraints are the base's,
 patched by ``eco/eldorado_bac_100_sdc.patch``: the pixel period is
 10.000 ns with every bound of one pixel period, and the two paths from
@@ -599,13 +586,15 @@ an exception of the grade. The ``shift`` mode is unchanged.
 Each round of the grade is a settings file ``eco/round_100_N.tcl`` for
 ``eco/grade_round.tcl``, which runs ``eco/grade_repair.tcl``: the
 functional repair of ``eco/repair.tcl`` with delay cells put ahead of
-named clock gates and a second slew repair after the setup repair. Round 1
-delays the resampler's stage-2 branch by a ``clkdlybuf4s15_1`` (0.362 ns
-at ss), whose registers captured 0.49 to 0.64 ns before the coefficient
-branch that launches into them, and the lane-0 detector's stage-1 branch
-by a ``clkbuf_4`` (0.241 ns), then repairs at a setup margin of 0.25 ns;
-round 2 repairs round 1's result on its own extraction. The margins and
-their reasons are in runs/eco_100.rst.
+named clock gates, functional loads taken off named shift-mode hold delay
+cells, and a second slew repair after the setup repair. Round 1 moves the
+buffer that leads the lane-0 detector's ``vertical_q[14]`` to
+``hf_excess_q`` paths ahead of ``hold14712``, a 1.136 ns delay cell that
+the scan input of ``hf_threshold_held[9]`` needs in shift mode, puts no
+clock delay in, and repairs at a setup margin of 0.25 ns; round 2 repairs
+round 1's result on its own extraction. The margins and their reasons are
+in runs/eco_100.rst, and the base's paths at 10.000 ns in
+runs/release_1_4.rst.
 
 Power grid
 ----------

@@ -70,3 +70,8 @@ release_1_3_100,release 1.3,grade database (signoff_100),,,0.054,0.253,,0,385581
 release_1_3_run_base,release 1.3,6_final (release_base),,,0.038,2.084,,0,384307,"signoff run --release at c170b6c: SIGNOFF PASS, 30 checks, record 18 of 18"
 release_1_3_run_82,release 1.3,ECO database (release_eco),,,0.050,1.492,,0,385226,"signoff run --release at c170b6c: SIGNOFF PASS, 31 checks, record 19 of 19"
 release_1_3_run_100,release 1.3,grade database (release_100),,,0.054,0.253,,0,385581,"signoff run --release at c170b6c: SIGNOFF PASS, 31 checks, record 19 of 19"
+release_1_4_first_base,release 1.4,6_final (signoff_full),,,0.017,2.013,82,0,388237,"24-bit RTL; whole run stopped once electrical and clocks had failed: a port-skew clkbuf_1 drove two resampler registers and clkload134 (10 pins over 0.5 ns at ss, 355.78 ps at tt)"
+release_1_4_second_6_3,release 1.4,6_3_eco,,,0.018,2.014,82,0,,"clock-net mend; the round's own figures: 6 pins at 0.516 to 0.518 ns on the net of resampler digit_q[41], which repair_design left; not signed off"
+release_1_4_base,release 1.4,6_final (signoff_full),,,0.017,2.013,82,0,388134,"buf_8 beside digit_q[41]: SIGNOFF PASS, 29 checks"
+release_1_4_82_round_1,release 1.4,ECO round 1 (own extraction),,,0.025,1.550,,0,,"96 cells touched (0.27% of 36,148); no setup repair needed"
+release_1_4_100_first,release 1.4,grade database (signoff_100),-0.254,-0.411,0.035,,,0,389413,"SIGNOFF FAIL: slack and exceptions; the SDC bounded the scan-input paths to the 16-bit base's chain heads by name"
