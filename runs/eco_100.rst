@@ -1,6 +1,11 @@
 100 MHz speed grade
 ===================
 
+This record is of the base of releases 1.2 and 1.3, with the 16-bit
+row-period counter; its round 1 is now
+``eco/retired/round_100_1_release_1_3.tcl``. The grade's rounds on the
+present base are in runs/release_1_4.rst.
+
 The 100 MHz revision (``eldorado_bac_100``) is made from the released base
 in the way that the 82 MHz revision is: rounds of scripts in ``eco/`` on
 the base's final database (``build/flow/6_final.odb``) and sign-off's

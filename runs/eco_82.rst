@@ -1,6 +1,10 @@
 82 MHz timing ECO
 =================
 
+This record is of the base of releases 1.0 to 1.3, with the 16-bit
+row-period counter. Round 1 on the present base is in
+runs/release_1_4.rst.
+
 Release 1.1: round 1 on the released base
 ------------------------------------------
 

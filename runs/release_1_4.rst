@@ -242,3 +242,29 @@ output follows its input, and the same 417 endpoints from ``cfg_clk`` to
 ``make grade-timing`` was not run as a target; its two base reports ran
 by hand with the same commands (``build/eco100/timing/base.rpt``, which
 the specification's branch table quotes). ``make handoff`` was not run.
+
+Release runs
+------------
+
+``make release`` runs ``signoff run --release`` on the three
+configurations side by side. Here each of its three commands ran as soon
+as its revision's whole run had written its figures to
+``runs/signoff.csv``: the base's at commit 57d7daa, the 82 MHz and
+100 MHz ones at commit 74d4701 (no file that any of the three reads
+changed between those commits but the ECO configurations' cell count).
+Each ended with SIGNOFF PASS::
+
+  SIGNOFF PASS eldorado_bac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS eldorado_bac_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS eldorado_bac_100: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check held the base to 18 of 18 recorded figures and each ECO
+revision to 19 of 19.
+
+Not run
+-------
+
+- ``make handoff`` on the three databases.
+- ``make grade-timing`` as a target, and its report of the grade database.
+- ``make release`` as one command; its three runs ran as above.
+- The compact derivative, which is deferred.

@@ -75,3 +75,8 @@ release_1_4_second_6_3,release 1.4,6_3_eco,,,0.018,2.014,82,0,,"clock-net mend; 
 release_1_4_base,release 1.4,6_final (signoff_full),,,0.017,2.013,82,0,388134,"buf_8 beside digit_q[41]: SIGNOFF PASS, 29 checks"
 release_1_4_82_round_1,release 1.4,ECO round 1 (own extraction),,,0.025,1.550,,0,,"96 cells touched (0.27% of 36,148); no setup repair needed"
 release_1_4_100_first,release 1.4,grade database (signoff_100),-0.254,-0.411,0.035,,,0,389413,"SIGNOFF FAIL: slack and exceptions; the SDC bounded the scan-input paths to the 16-bit base's chain heads by name"
+release_1_4_82,release 1.4,ECO database (signoff_eco),,,0.025,1.551,,0,389103,"SIGNOFF PASS, 30 checks; 96 cells touched (0.27% of 36,148)"
+release_1_4_100,release 1.4,grade database (signoff_100),,,0.042,0.281,,0,389385,"scan-input bounds by port: SIGNOFF PASS, 30 checks; 119 cells touched (0.33% of 36,148)"
+release_1_4_run_base,release 1.4,6_final (release_base),,,0.017,2.013,,0,388134,"signoff run --release at 57d7daa: SIGNOFF PASS, 30 checks, record 18 of 18"
+release_1_4_run_82,release 1.4,ECO database (release_eco),,,0.025,1.551,,0,389103,"signoff run --release at 74d4701: SIGNOFF PASS, 31 checks, record 19 of 19"
+release_1_4_run_100,release 1.4,grade database (release_100),,,0.042,0.281,,0,389385,"signoff run --release at 74d4701: SIGNOFF PASS, 31 checks, record 19 of 19"
