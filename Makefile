@@ -161,6 +161,7 @@ ci:
 own-checks: $(BUILD)/3_3_detail_place.odb
 	tests/fourstate.sh
 	tests/gate_activity.sh
+	tests/blend_range.sh
 	tests/scan_shift.sh $(BUILD)/3_3_detail_place.odb
 
 # Every stage from a clean checkout, then side by side the whole sign-off
@@ -193,6 +194,7 @@ own-final: $(BUILD)/6_final.odb $(ECO_DB) $(GRADE_DB) $(ECO)/base_signoff/parasi
 	tests/fourstate.sh
 	tests/row_period_saturation.sh
 	tests/gate_activity.sh
+	tests/blend_range.sh
 	tests/scan_shift.sh $(BUILD)/6_final.odb
 	tests/scan_shift.sh $(ECO_DB)
 	tests/scan_shift.sh $(GRADE_DB)

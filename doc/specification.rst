@@ -119,6 +119,34 @@ Each lane outputs
 
 with ``m`` the median and ``r`` the resampled value.
 
+Because the weight lies between 0 and 16, the output is a weighted mean of
+``m`` and ``r``: the sum before the shift lies between 8 and 65,528, and the
+clip never acts at the block's ports. ``bac_blend`` still clips, so that it
+gives the formula for any 5-bit weight at its own ports. A fault in the clip
+(for example an overflow term that stays low) therefore changes no output of
+the block in functional mode, and no bench run can catch it. In the netlist
+it could show at ``scan_out`` after a capture cycle that loads the blend's
+stage-1 registers with an out-of-range pair. The clip's two branches are the
+only branches that sign-off's coverage reports as not reached.
+
+``tests/blend_range.sh`` checks these statements. It proves with SymbiYosys,
+by k-induction with all of the detector's inputs free and its stage gates
+held open, that the detector's weight never exceeds 16 once its last three
+stages have loaded. It then simulates ``bac_blend`` alone for every weight
+from 0 to 16 and every pair of 12-bit ``m`` and ``r``, and requires the
+unclipped formula at the output with neither clip branch taken. For weights
+17 to 31 it requires the clipped formula, which the block never needs. It
+fails on a detector limit of 17, on a weight of 17 in the unclipped sweep,
+and on an overflow term held low in the clipped sweep
+(``tests/cases/blend_overflow_removed.patch``).
+
+The proof holds the gates open and leaves out the power-up contents of the
+detector's weight registers. In functional mode each detector stage loads
+only when the stage before it holds a valid word, so a weight register holds
+either its power-up value or a weight computed for a valid word. That a
+valid word meets its own weight at the blend rests on the bench, which
+compares every valid output word with the reference model.
+
 Frame rules
 -----------
 

@@ -83,6 +83,12 @@ Closed:
   utilization) and `tests/scan_shift.sh` on each of the three databases;
   `make check-floorplan` passes on the placed database with its tree in
   `make ci`. Each is also shown failing on its bad input.
+- The blend's clip never acts at the block's ports, since the detector's
+  weight is at most 16 (specification, Blend). `tests/blend_range.sh`, in
+  `make ci` and `make own-final`, proves the weight bound on the detector
+  and simulates the blend for every weight and every pair of inputs; it
+  passed in 99 s on the release 1.4 RTL, and it fails on each of its three
+  bad inputs.
 
 Open:
 
@@ -106,6 +112,12 @@ Open:
   drive functional paths; at 100 MHz one of them set the worst path.
 - No capture pattern set ships, so the masking of the 417 capture
   endpoints is stated for the test program but not checked.
+- A fault in the blend's clip, such as an overflow term that stays low
+  (`tests/cases/blend_overflow_removed.patch`), passes every bench run,
+  because no output of the block shows it in functional mode. Only
+  `tests/blend_range.sh`, at the blend's own ports, catches it. In the
+  netlist it could show at `scan_out` after a capture cycle, which no
+  pattern set tests.
 - The drc check leaves density out and treats the SRAMs as black boxes, as
   does lvs.
 - The `[frozen]` table holds met5 and via4 but not the met4 power stripes,
@@ -153,7 +165,7 @@ through an SRAM: they are estimates.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | the project's own checks: four-state, row-period saturation, clock-gate activity, scan shift; their bad inputs in `tests/cases/` |
+| `tests/` | the project's own checks: four-state, row-period saturation, clock-gate activity, blend range, scan shift; their bad inputs in `tests/cases/` |
 | `flow/` | ORFS synthesis settings, constraints and one Tcl script per stage, the routed repair rounds and the hand-off sessions; `flow/compact/` the derivative's own stages and `flow/compact.mk` its build |
 | `eco/` | the 82 MHz and 100 MHz constraint patches, the ECO round scripts, the grade's round scripts and each round's settings, and the grade's timing report; `eco/retired/` rounds that the present base does not use |
 | `scripts/` | run-time SRAM views, the floorplan and scan target check, the scan capture timing and the tree spread check |
@@ -165,8 +177,8 @@ through an SRAM: they are estimates.
 
 The build needs these installed tools: `signoff` (the sign-off command, which
 judges every result; only its SIGNOFF PASS signs a database off),
-OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
-KLayout, GNU patch, and the sky130A PDK with its SRAM macros under
+OpenROAD-flow-scripts with OpenROAD and Yosys, SymbiYosys with Yices,
+Verilator, Icarus Verilog, KLayout, GNU patch, and the sky130A PDK with its SRAM macros under
 `$PDK_ROOT`. Make `build/` a link to a folder of your own outside the
 checkout before the first build, for example
 `ln -s /var/cache/eldorado_bac/build build`. Every flow stage runs at 8
@@ -192,7 +204,7 @@ inputs changes (`build/flow/stamps/`).
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty per corner, SDC per mode, timing and IR reports of the three databases (`make handoff-base`, `make handoff-eco`, `make handoff-100` for one) |
 | `make check-floorplan`, `make check-floorplan-final` | utilization, outline, keep-outs, pin sides, macro orientation, scan, layers and cell rails |
 | `make capture-timing` | scan capture timing of the three databases with one tester waveform, into `build/capture/` |
-| `tests/fourstate.sh`, `tests/row_period_saturation.sh`, `tests/gate_activity.sh`, `tests/scan_shift.sh` | the project's own checks |
+| `tests/fourstate.sh`, `tests/row_period_saturation.sh`, `tests/gate_activity.sh`, `tests/blend_range.sh`, `tests/scan_shift.sh` | the project's own checks |
 
 The test command is `make ci`. It runs the flow through the clock tree,
 since the floorplan check reads the placed database with its tree; on
