@@ -208,7 +208,8 @@ inputs changes (`build/flow/stamps/`).
 
 The test command is `make ci`. It runs the flow through the clock tree,
 since the floorplan check reads the placed database with its tree; on
-commit 904cc3a `.ci/run` passed in 19 minutes from a clean clone with an
-empty HOME, on 15 cores with nothing else running. `make signoff` writes
+commit 65536f7 `.ci/run` passed in 36 minutes from a clean clone with an
+empty HOME, on 15 cores with nothing else running, of which global
+placement took 18 minutes. `make signoff` writes
 `runs/signoff.csv`, the figures that the `record` check of a release run
 holds the three databases to.
